@@ -1,0 +1,35 @@
+// =============================================================================
+// crsic_sram.sv  Single-port macro behind its own clock gate
+// =============================================================================
+
+module crsic_sram (
+  input  logic         clk,
+  input  logic         test_enable,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic macro_clk;
+
+  // The macro is clocked only on an access, so its read data holds until the
+  // next one and an idle macro draws no clock power.
+  crsic_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
