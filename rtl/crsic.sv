@@ -5,8 +5,8 @@
 module crsic
   import crsic_pkg::*;
 #(
-  parameter int NUM_CELLS   = 4,
-  parameter int SCAN_CHAINS = 13
+  parameter int NUM_CELLS   = 3,
+  parameter int SCAN_CHAINS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
