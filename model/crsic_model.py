@@ -322,6 +322,7 @@ def _regenerate_all(estimates, cell_pilots, active, g, stats, sweep):
         if stats is not None:
             stats[f"{sweep}_r_real_65536"] += r[0] == 65536
             stats[f"{sweep}_r_imag_65536"] += r[1] == 65536
+            stats["regenerated_wide"] += sum(v != saturate(v, ESTIMATE_BITS) for v in r)
         regenerated.append(r)
     return regenerated
 

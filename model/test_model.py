@@ -583,7 +583,7 @@ def workload_cancellation(broken):
         tuser = m.make_tuser(6 + k, 4 * k)
         grid = gv.synthesize(rng, gv.WORKLOAD_CONFIG, tuser, gv.lane_gains(rng), data_gain=40, target=520)
         with context:
-            out, _, _ = m.process_symbol(gv.WORKLOAD_CONFIG, tuser, grid.beats())
+            out, _, _ = m.process_symbol(gv.WORKLOAD_CONFIG, tuser, grid.beats(), gv.NUM_CELLS)
         before = after = 0
         for g in range(m.GROUPS):
             cleaned = m.unpack_beat(out[g])
@@ -593,6 +593,26 @@ def workload_cancellation(broken):
                     after += (cleaned[p][i] - grid.reference[g][p][i]) ** 2
         if after > before // 3:
             failures.append(f"record {k}: neighbour pilot energy only down from {before} to {after}")
+    return failures
+
+
+@check
+def record_cell_slots(broken):
+    # A wrong rule here lets every slot be programmed, as with NUM_CELLS = 4.
+    saved = gv.NUM_CELLS
+    gv.NUM_CELLS = m.CELL_SLOTS if broken else saved
+    failures = []
+    beats = [0] * m.GROUPS
+    try:
+        for cell_id, ports in (((1, 2, 3, 4), (2, 2, 2, 0)), ((1, 2, 3, 0), (2, 2, 2, 1))):
+            try:
+                gv.Record(gv.config(1, 2, (256,) * 4, cell_id, ports), m.make_tuser(1, 0), beats)
+                failures.append(f"cell 3 at ID {cell_id[3]} PORTS {ports[3]} was accepted in a record")
+            except ValueError:
+                pass
+        gv.Record(gv.config(1, 2, (256,) * 4, (1, 2, 3, 0), (2, 2, 2, 0)), m.make_tuser(1, 0), beats)
+    finally:
+        gv.NUM_CELLS = saved
     return failures
 
 
