@@ -89,8 +89,10 @@ module crsic_output #(
   logic [1:0]           room;
   logic [1:0]           held;
 
-  assign grid_beat = {in_tuser, in_last, cleaned};
-  assign est_beat  = {in_tuser, in_last, serving};
+  // TLAST is qualified by the valid so that the head register, which has no
+  // reset, holds a known TLAST from the first cycles of reset on.
+  assign grid_beat = {in_tuser, in_last && in_valid, cleaned};
+  assign est_beat  = {in_tuser, in_last && in_valid, serving};
   assign ready     = {m_est_tready, m_grid_tready};
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
