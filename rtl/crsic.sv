@@ -54,11 +54,11 @@ module crsic
   localparam int LANE_BITS = 32 * NUM_LANES;
   localparam int TAG_WIDTH = 10;
 
-  // Ten beats a stream cover the credit loop from issue to acceptance (four
-  // macro and register stages, four in the network, one in the buffer, one for
+  // Eleven beats a stream cover the credit loop from issue to acceptance (four
+  // macro and register stages, five in the network, one in the buffer, one for
   // the credit), which keeps one beat a cycle leaving with both TREADYs high.
   // A change in the network's latency changes this depth one for one.
-  localparam int OUTPUT_DEPTH = 10;
+  localparam int OUTPUT_DEPTH = 11;
 
   // -----------------------------------------------------------------------------
   // Resets

@@ -24,23 +24,62 @@ module crsic_cancel #(
 );
 
   localparam int NUM_LANES = 2 * NUM_CELLS;
-  localparam int LATENCY   = 4;
+  localparam int LATENCY   = 5;
+  localparam int WORD      = 23;
 
-  // sat16((a + b + c + d + 2) / 2) through two carry-save rows
-  function automatic logic [15:0] halve_saturate(input logic [22:0] a, input logic [22:0] b, input logic [22:0] c, input logic [22:0] d);
-    logic [22:0] first_sum;
-    logic [22:0] first_carry;
-    logic [22:0] second_sum;
-    logic [22:0] second_carry;
-    logic [21:0] half;
-    first_sum    = a ^ b ^ c;
-    first_carry  = {(a[21:0] & b[21:0]) | (a[21:0] & c[21:0]) | (b[21:0] & c[21:0]), 1'b1};
-    second_sum   = first_sum ^ first_carry ^ d;
-    second_carry = {(first_sum[21:0] & first_carry[21:0]) | (first_sum[21:0] & d[21:0]) | (first_carry[21:0] & d[21:0]), 1'b1};
-    half         = 22'((second_sum + second_carry) >> 1);
-    if (half[21:15] == {7{half[21]}}) begin
-      return half[15:0];
-    end else if (half[21]) begin
+  // -----------------------------------------------------------------------------
+  // Arithmetic helpers
+  // -----------------------------------------------------------------------------
+
+  // Carry-save adder returning {carry row, sum row}. Bit 0 of the carry row is
+  // free and carries fill, which is how the +1 of each negation gets in.
+  function automatic logic [2*WORD-1:0] compress(input logic [WORD-1:0] a, input logic [WORD-1:0] b, input logic [WORD-1:0] c, input logic fill);
+    logic [WORD-2:0] carries;
+    carries = (a[WORD-2:0] & b[WORD-2:0]) | (a[WORD-2:0] & c[WORD-2:0]) | (b[WORD-2:0] & c[WORD-2:0]);
+    return {carries, fill, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [WORD-1:0] widen(input logic [17:0] value);
+    return {{(WORD-18){value[17]}}, value};
+  endfunction
+
+  // a + b + carry_in as one two-operand adder
+  function automatic logic [WORD-1:0] add(input logic [WORD-1:0] a, input logic [WORD-1:0] b, input logic carry_in);
+    return WORD'(({a, 1'b1} + {b, carry_in}) >> 1);
+  endfunction
+
+  function automatic logic [WORD-1:0] resolve(input logic [2*WORD-1:0] rows);
+    return rows[WORD-1:0] + rows[2*WORD-1:WORD];
+  endfunction
+
+  // sat16 of half the sum, whose bit 0 is always zero here. The bits above 15
+  // are added for both values of the carry out of bit 15, so the overflow test
+  // runs beside the low adder instead of after a full-width one.
+  function automatic logic [15:0] halve_saturate(input logic [2*WORD-1:0] rows);
+    logic [WORD-1:0]  sum_row;
+    logic [WORD-1:0]  carry_row;
+    logic [15:0]      low;
+    logic [15:0]      half;
+    logic [WORD-17:0] upper_plain;
+    logic [WORD-17:0] upper_carried;
+    logic             uniform;
+    logic             negative;
+    sum_row       = rows[WORD-1:0];
+    carry_row     = rows[2*WORD-1:WORD];
+    low           = 16'(({1'b0, sum_row[15:0]} + {1'b0, carry_row[15:0]}) >> 1);
+    half          = {sum_row[16] ^ carry_row[16] ^ low[15], low[14:0]};
+    upper_plain   = sum_row[WORD-1:16] + carry_row[WORD-1:16];
+    upper_carried = sum_row[WORD-1:16] + carry_row[WORD-1:16] + 1'b1;
+    if (low[15]) begin
+      uniform  = upper_carried == '0 || upper_carried == '1;
+      negative = upper_carried[WORD-17];
+    end else begin
+      uniform  = upper_plain == '0 || upper_plain == '1;
+      negative = upper_plain[WORD-17];
+    end
+    if (uniform) begin
+      return half;
+    end else if (negative) begin
       return 16'h8000;
     end else begin
       return 16'h7fff;
@@ -123,53 +162,67 @@ module crsic_cancel #(
   // Regenerated pilots
   // -----------------------------------------------------------------------------
 
-  // R = P * s with s = (1 - 2c0) + j(1 - 2c1). A negation is an inversion plus
-  // a carry-in. The pair sum of a cell is kept as well, so that a position sum
-  // selects at most one term per cell even when both lanes of a cell meet.
-  logic [17:0] regen_re_next [NUM_LANES];
-  logic [17:0] regen_im_next [NUM_LANES];
+  // R = P * s with s = (1 - 2c0) + j(1 - 2c1), so every part is a sum of plain
+  // or inverted words plus one carry-in per inversion. The pair sum of a cell
+  // is kept as well, so that a position sum takes at most one term per cell
+  // even when both lanes of a cell meet at one position.
+  logic [17:0] regenerated_re_next [NUM_LANES];
+  logic [17:0] regenerated_im_next [NUM_LANES];
   logic [18:0] pair_re_next [NUM_CELLS];
   logic [18:0] pair_im_next [NUM_CELLS];
 
   always_comb begin
     for (int c = 0; c < NUM_CELLS; c++) begin
-      logic        flip_re;
-      logic        flip_im;
-      logic [18:0] est_re [2];
-      logic [18:0] est_im [2];
+      logic              flip_re;
+      logic              flip_im;
+      logic [WORD-1:0]   real_part [2];
+      logic [WORD-1:0]   imag_part [2];
+      logic [WORD-1:0]   mask_re;
+      logic [WORD-1:0]   mask_im;
+      logic [2*WORD-1:0] rows;
       flip_re = pilot_in[2*c];
       flip_im = pilot_in[2*c+1];
+      mask_re = {WORD{flip_re}};
+      mask_im = {WORD{flip_im}};
       for (int port = 0; port < 2; port++) begin
-        est_re[port] = {{3{prev_in[64*c+32*port+15]}}, prev_in[64*c+32*port +: 16]};
-        est_im[port] = {{3{prev_in[64*c+32*port+31]}}, prev_in[64*c+32*port+16 +: 16]};
-        regen_re_next[2*c+port] = 18'((est_re[port] ^ {19{flip_re}}) + (est_im[port] ^ {19{!flip_im}}) + 19'(flip_re) + 19'(!flip_im));
-        regen_im_next[2*c+port] = 18'((est_re[port] ^ {19{flip_im}}) + (est_im[port] ^ {19{flip_re}}) + 19'(flip_im) + 19'(flip_re));
+        real_part[port] = widen({{2{prev_in[64*c+32*port+15]}}, prev_in[64*c+32*port +: 16]});
+        imag_part[port] = widen({{2{prev_in[64*c+32*port+31]}}, prev_in[64*c+32*port+16 +: 16]});
+        rows = compress(real_part[port] ^ mask_re, imag_part[port] ^ ~mask_im, WORD'(!flip_im), flip_re);
+        regenerated_re_next[2*c+port] = 18'(resolve(rows));
+        rows = compress(real_part[port] ^ mask_im, imag_part[port] ^ mask_re, WORD'(flip_re), flip_im);
+        regenerated_im_next[2*c+port] = 18'(resolve(rows));
       end
-      pair_re_next[c] = (est_re[0] ^ {19{flip_re}}) + (est_re[1] ^ {19{flip_re}}) + (est_im[0] ^ {19{!flip_im}}) + (est_im[1] ^ {19{!flip_im}}) + {17'd0, flip_re, 1'b0} + {17'd0, !flip_im, 1'b0};
-      pair_im_next[c] = (est_re[0] ^ {19{flip_im}}) + (est_re[1] ^ {19{flip_im}}) + (est_im[0] ^ {19{flip_re}}) + (est_im[1] ^ {19{flip_re}}) + {17'd0, flip_im, 1'b0} + {17'd0, flip_re, 1'b0};
+      rows = compress(real_part[0] ^ mask_re, real_part[1] ^ mask_re, imag_part[0] ^ ~mask_im, flip_re);
+      rows = compress(rows[WORD-1:0], rows[2*WORD-1:WORD], imag_part[1] ^ ~mask_im, flip_re);
+      rows = compress(rows[WORD-1:0], rows[2*WORD-1:WORD], WORD'(!flip_im), !flip_im);
+      pair_re_next[c] = 19'(resolve(rows));
+      rows = compress(real_part[0] ^ mask_im, real_part[1] ^ mask_im, imag_part[0] ^ mask_re, flip_im);
+      rows = compress(rows[WORD-1:0], rows[2*WORD-1:WORD], imag_part[1] ^ mask_re, flip_im);
+      rows = compress(rows[WORD-1:0], rows[2*WORD-1:WORD], WORD'(flip_re), flip_re);
+      pair_im_next[c] = 19'(resolve(rows));
     end
   end
 
-  logic [17:0]            regen_re [NUM_LANES];
-  logic [17:0]            regen_im [NUM_LANES];
+  logic [17:0]            regenerated_re [NUM_LANES];
+  logic [17:0]            regenerated_im [NUM_LANES];
   logic [18:0]            pair_re [NUM_CELLS];
   logic [18:0]            pair_im [NUM_CELLS];
-  logic [119:0]           grid_regen;
-  logic [63:0]            serving_regen;
-  logic [NUM_CELLS*2-1:0] pilot_regen;
+  logic [119:0]           grid_regenerated;
+  logic [63:0]            serving_regenerated;
+  logic [NUM_CELLS*2-1:0] pilot_regenerated;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_LANES; i++) begin
-      regen_re[i] <= regen_re_next[i];
-      regen_im[i] <= regen_im_next[i];
+      regenerated_re[i] <= regenerated_re_next[i];
+      regenerated_im[i] <= regenerated_im_next[i];
     end
     for (int c = 0; c < NUM_CELLS; c++) begin
       pair_re[c] <= pair_re_next[c];
       pair_im[c] <= pair_im_next[c];
     end
-    grid_regen    <= grid_in;
-    serving_regen <= prev_in[63:0];
-    pilot_regen   <= pilot_in;
+    grid_regenerated    <= grid_in;
+    serving_regenerated <= prev_in[63:0];
+    pilot_regenerated   <= pilot_in;
   end
 
   // -----------------------------------------------------------------------------
@@ -181,20 +234,26 @@ module crsic_cancel #(
 
   always_comb begin
     for (int p = 0; p < 6; p++) begin
-      sum_re_next[p] = '0;
-      sum_im_next[p] = '0;
+      logic [WORD-1:0]   term_re [NUM_CELLS];
+      logic [WORD-1:0]   term_im [NUM_CELLS];
+      logic [2*WORD-1:0] rows_re;
+      logic [2*WORD-1:0] rows_im;
       for (int c = 0; c < NUM_CELLS; c++) begin
-        logic [18:0] term_re;
-        logic [18:0] term_im;
-        term_re = ({regen_re[2*c][17], regen_re[2*c]} & {19{take_first[p][c]}})
-                | ({regen_re[2*c+1][17], regen_re[2*c+1]} & {19{take_second[p][c]}})
-                | (pair_re[c] & {19{take_pair[p][c]}});
-        term_im = ({regen_im[2*c][17], regen_im[2*c]} & {19{take_first[p][c]}})
-                | ({regen_im[2*c+1][17], regen_im[2*c+1]} & {19{take_second[p][c]}})
-                | (pair_im[c] & {19{take_pair[p][c]}});
-        sum_re_next[p] = sum_re_next[p] + {{2{term_re[18]}}, term_re};
-        sum_im_next[p] = sum_im_next[p] + {{2{term_im[18]}}, term_im};
+        term_re[c] = (widen(regenerated_re[2*c]) & {WORD{take_first[p][c]}})
+                   | (widen(regenerated_re[2*c+1]) & {WORD{take_second[p][c]}})
+                   | ({{(WORD-19){pair_re[c][18]}}, pair_re[c]} & {WORD{take_pair[p][c]}});
+        term_im[c] = (widen(regenerated_im[2*c]) & {WORD{take_first[p][c]}})
+                   | (widen(regenerated_im[2*c+1]) & {WORD{take_second[p][c]}})
+                   | ({{(WORD-19){pair_im[c][18]}}, pair_im[c]} & {WORD{take_pair[p][c]}});
       end
+      rows_re = {term_re[1], term_re[0]};
+      rows_im = {term_im[1], term_im[0]};
+      for (int c = 2; c < NUM_CELLS; c++) begin
+        rows_re = compress(rows_re[WORD-1:0], rows_re[2*WORD-1:WORD], term_re[c], 1'b0);
+        rows_im = compress(rows_im[WORD-1:0], rows_im[2*WORD-1:WORD], term_im[c], 1'b0);
+      end
+      sum_re_next[p] = 21'(resolve(rows_re));
+      sum_im_next[p] = 21'(resolve(rows_im));
     end
   end
 
@@ -209,11 +268,11 @@ module crsic_cancel #(
       sample_re = '0;
       sample_im = '0;
       for (int p = 0; p < 6; p++) begin
-        sample_re = sample_re | (grid_regen[20*p +: 10] & {10{lane_at[i][p]}});
-        sample_im = sample_im | (grid_regen[20*p+10 +: 10] & {10{lane_at[i][p]}});
+        sample_re = sample_re | (grid_regenerated[20*p +: 10] & {10{lane_at[i][p]}});
+        sample_im = sample_im | (grid_regenerated[20*p+10 +: 10] & {10{lane_at[i][p]}});
       end
-      term_re_next[i] = {{5{sample_re[9]}}, sample_re, 4'b0000} + {regen_re[i][17], regen_re[i]};
-      term_im_next[i] = {{5{sample_im[9]}}, sample_im, 4'b0000} + {regen_im[i][17], regen_im[i]};
+      term_re_next[i] = {{5{sample_re[9]}}, sample_re, 4'b0000} + {regenerated_re[i][17], regenerated_re[i]};
+      term_im_next[i] = {{5{sample_im[9]}}, sample_im, 4'b0000} + {regenerated_im[i][17], regenerated_im[i]};
     end
   end
 
@@ -234,45 +293,80 @@ module crsic_cancel #(
       term_re[i] <= term_re_next[i];
       term_im[i] <= term_im_next[i];
     end
-    grid_sum    <= grid_regen;
-    serving_sum <= serving_regen;
-    pilot_sum   <= pilot_regen;
+    grid_sum    <= grid_regenerated;
+    serving_sum <= serving_regenerated;
+    pilot_sum   <= pilot_regenerated;
+  end
+
+  // -----------------------------------------------------------------------------
+  // Lane differences
+  // -----------------------------------------------------------------------------
+
+  // D = T - S(pos) = 16 Y(pos) - (S(pos) - R), the sample less every other
+  // active lane's pilot at this lane's position
+  logic [21:0] difference_re_next [NUM_LANES];
+  logic [21:0] difference_im_next [NUM_LANES];
+
+  always_comb begin
+    for (int i = 0; i < NUM_LANES; i++) begin
+      logic [20:0] lane_sum_re;
+      logic [20:0] lane_sum_im;
+      lane_sum_re = '0;
+      lane_sum_im = '0;
+      for (int p = 0; p < 6; p++) begin
+        lane_sum_re = lane_sum_re | (sum_re[p] & {21{lane_at[i][p]}});
+        lane_sum_im = lane_sum_im | (sum_im[p] & {21{lane_at[i][p]}});
+      end
+      difference_re_next[i] = 22'(add({{(WORD-19){term_re[i][18]}}, term_re[i]}, ~{{(WORD-21){lane_sum_re[20]}}, lane_sum_re}, 1'b1));
+      difference_im_next[i] = 22'(add({{(WORD-19){term_im[i][18]}}, term_im[i]}, ~{{(WORD-21){lane_sum_im[20]}}, lane_sum_im}, 1'b1));
+    end
+  end
+
+  logic [21:0]            difference_re [NUM_LANES];
+  logic [21:0]            difference_im [NUM_LANES];
+  logic [20:0]            sum_re_difference [6];
+  logic [20:0]            sum_im_difference [6];
+  logic [119:0]           grid_difference;
+  logic [63:0]            serving_difference;
+  logic [NUM_CELLS*2-1:0] pilot_difference;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_LANES; i++) begin
+      difference_re[i] <= difference_re_next[i];
+      difference_im[i] <= difference_im_next[i];
+    end
+    for (int p = 0; p < 6; p++) begin
+      sum_re_difference[p] <= sum_re[p];
+      sum_im_difference[p] <= sum_im[p];
+    end
+    grid_difference    <= grid_sum;
+    serving_difference <= serving_sum;
+    pilot_difference   <= pilot_sum;
   end
 
   // -----------------------------------------------------------------------------
   // Despreading
   // -----------------------------------------------------------------------------
 
-  // 2X = (T - S(pos)) conj(s) is a sum of four plain or inverted words. Exactly
-  // two of them are inverted in every case, and the two carry-ins ride in the
-  // free bit 0 of each carry row.
+  // 2X = D conj(s), each part a sum of two plain or inverted words
   logic [15:0] despread_re_next [NUM_LANES];
   logic [15:0] despread_im_next [NUM_LANES];
 
   always_comb begin
     for (int i = 0; i < NUM_LANES; i++) begin
-      logic        flip_re;
-      logic        flip_im;
-      logic [20:0] near_re;
-      logic [20:0] near_im;
-      logic [22:0] lane_re;
-      logic [22:0] lane_im;
-      logic [22:0] cross_re;
-      logic [22:0] cross_im;
-      flip_re = pilot_sum[2*(i/2)];
-      flip_im = pilot_sum[2*(i/2)+1];
-      near_re = '0;
-      near_im = '0;
-      for (int p = 0; p < 6; p++) begin
-        near_re = near_re | (sum_re[p] & {21{lane_at[i][p]}});
-        near_im = near_im | (sum_im[p] & {21{lane_at[i][p]}});
-      end
-      lane_re  = {{4{term_re[i][18]}}, term_re[i]};
-      lane_im  = {{4{term_im[i][18]}}, term_im[i]};
-      cross_re = {{2{near_re[20]}}, near_re};
-      cross_im = {{2{near_im[20]}}, near_im};
-      despread_re_next[i] = halve_saturate(lane_re ^ {23{flip_re}}, cross_re ^ {23{!flip_re}}, lane_im ^ {23{flip_im}}, cross_im ^ {23{!flip_im}});
-      despread_im_next[i] = halve_saturate(lane_im ^ {23{flip_re}}, cross_im ^ {23{!flip_re}}, lane_re ^ {23{!flip_im}}, cross_re ^ {23{flip_im}});
+      logic              flip_re;
+      logic              flip_im;
+      logic [WORD-1:0]   lane_re;
+      logic [WORD-1:0]   lane_im;
+      logic [2*WORD-1:0] rows;
+      flip_re = pilot_difference[2*(i/2)];
+      flip_im = pilot_difference[2*(i/2)+1];
+      lane_re = {{(WORD-22){difference_re[i][21]}}, difference_re[i]};
+      lane_im = {{(WORD-22){difference_im[i][21]}}, difference_im[i]};
+      rows = compress(lane_re ^ {WORD{flip_re}}, lane_im ^ {WORD{flip_im}}, WORD'(flip_im), flip_re);
+      despread_re_next[i] = halve_saturate(rows);
+      rows = compress(lane_im ^ {WORD{flip_re}}, lane_re ^ {WORD{!flip_im}}, WORD'(!flip_im), flip_re);
+      despread_im_next[i] = halve_saturate(rows);
     end
   end
 
@@ -281,10 +375,10 @@ module crsic_cancel #(
       despread[32*i +: 32] <= {despread_im_next[i], despread_re_next[i]};
     end
     for (int p = 0; p < 6; p++) begin
-      position_sum[42*p +: 42] <= {sum_im[p], sum_re[p]};
+      position_sum[42*p +: 42] <= {sum_im_difference[p], sum_re_difference[p]};
     end
-    grid_out    <= grid_sum;
-    serving_out <= serving_sum;
+    grid_out    <= grid_difference;
+    serving_out <= serving_difference;
   end
 
 endmodule

@@ -158,23 +158,25 @@ module crsic_lane #(
   // -----------------------------------------------------------------------------
 
   // The rows of 256 P + 128 + B (H - P) are reduced to a sum and a carry word
-  // here, and the single adder follows in the next stage.
+  // here, and the one carry-propagate adder follows in the next stage. Row 5
+  // is 256 P + 128, and its zero bits 0, 2, 4 and 6 take the +1 of each
+  // negative digit.
   logic [26:0] damp_sum_next [2];
   logic [26:0] damp_carry_next [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       logic [16:0] difference;
-      logic [26:0] single;
+      logic [26:0] multiplicand;
       logic [26:0] rows [6];
       logic [53:0] level_a;
       logic [53:0] level_b;
       logic [53:0] level_c;
       logic [53:0] level_d;
-      difference = {state[c][15], state[c]} - {estimate[c][15], estimate[c]};
-      single     = {{10{difference[16]}}, difference};
+      difference   = {state[c][15], state[c]} - {estimate[c][15], estimate[c]};
+      multiplicand = {{10{difference[16]}}, difference};
       for (int k = 0; k < 5; k++) begin
-        rows[k] = 27'((((single & {27{digit_one[k]}}) | ({single[25:0], 1'b0} & {27{digit_two[k]}})) ^ {27{digit_negative[k]}}) << (2*k));
+        rows[k] = 27'((((multiplicand & {27{digit_one[k]}}) | ({multiplicand[25:0], 1'b0} & {27{digit_two[k]}})) ^ {27{digit_negative[k]}}) << (2*k));
       end
       rows[5]            = {{3{estimate[c][15]}}, estimate[c], 1'b1, digit_negative[3], 1'b0, digit_negative[2], 1'b0, digit_negative[1], 1'b0, digit_negative[0]};
       level_a            = compress(rows[0], rows[1], rows[2]);

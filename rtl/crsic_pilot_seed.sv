@@ -64,37 +64,57 @@ module crsic_pilot_seed #(
   end
 
   // -----------------------------------------------------------------------------
-  // c_init
+  // Operands
   // -----------------------------------------------------------------------------
 
-  logic [7:0]  symbol_term;
-  logic [8:0]  id;
-  logic [9:0]  id_term;
-  logic [17:0] product;
-
-  assign symbol_term = 8'd7 * (8'(slot) + 8'd1) + 8'(symbol) + 8'd1;
-  assign id          = cell_id[9*cell_index +: 9];
-  assign id_term     = {id, 1'b1};
-  assign product     = 18'(symbol_term) * 18'(id_term);
-
-  logic [30:0]            c_init;
-  logic [2:0]             id_mod6;
-  logic [INDEX_WIDTH-1:0] jump_index;
-  logic                   jump_valid;
+  logic [7:0]             symbol_term;
+  logic [8:0]             id;
+  logic                   operand_valid;
+  logic [INDEX_WIDTH-1:0] operand_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      jump_valid <= 1'b0;
+      operand_valid <= 1'b0;
     end else begin
-      jump_valid <= issue;
+      operand_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      c_init    <= {3'b000, product, id_term};
-      id_mod6   <= 3'(id % 9'd6);
-      jump_index <= cell_index;
+      symbol_term   <= 8'd7 * (8'(slot) + 8'd1) + 8'(symbol) + 8'd1;
+      id            <= cell_id[9*cell_index +: 9];
+      operand_index <= cell_index;
+    end
+  end
+
+  // -----------------------------------------------------------------------------
+  // c_init
+  // -----------------------------------------------------------------------------
+
+  logic [9:0]             id_term;
+  logic [17:0]            product;
+  logic [30:0]            c_init;
+  logic [2:0]             id_mod6;
+  logic [INDEX_WIDTH-1:0] jump_index;
+  logic                   jump_valid;
+
+  assign id_term = {id, 1'b1};
+  assign product = 18'(symbol_term) * 18'(id_term);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      jump_valid <= 1'b0;
+    end else begin
+      jump_valid <= operand_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      c_init     <= {3'b000, product, id_term};
+      id_mod6    <= 3'(id % 9'd6);
+      jump_index <= operand_index;
     end
   end
 
