@@ -1,0 +1,167 @@
+# =============================================================================
+# Makefile  Flow, views and sign-off of the crsic block
+# =============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+export TMPDIR := /tmp
+
+BUILD     ?= build/flow
+WORK_HOME := $(CURDIR)/$(BUILD)/orfs
+RESULTS   := $(WORK_HOME)/results/asap7/crsic/base
+LOGS      := $(WORK_HOME)/logs/asap7/crsic/base
+REPORTS   := $(WORK_HOME)/reports/asap7/crsic/base
+STAMPS    := $(BUILD)/stamps
+VIEWS     := build/views
+THREADS   ?= 8
+
+export VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can
+# add DFFHQx4, which has no scan twin.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
+
+.PHONY: all synth floorplan gpl place cts route final views ci ci-flow check-placed check-placed-bad early \
+        check-floorplan check-floorplan-bad signoff bench clean FORCE
+all: final
+
+# -----------------------------------------------------------------------------
+# Stage inputs
+# -----------------------------------------------------------------------------
+
+# A stage is redone when the hash of its inputs changes, whatever the dates.
+INPUTS_synth     = design.json $(VERILOG_FILES) flow/config.mk flow/synth.tcl
+INPUTS_floorplan = $(STAMPS)/synth.hash flow/crsic_func.sdc flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
+                   flow/scan_swap.tcl flow/pdn.tcl
+INPUTS_gpl       = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
+INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
+INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl
+INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl
+INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(INPUTS_$*) | cut -d ' ' -f 1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
+$(STAMPS)/gpl.hash:       $(STAMPS)/floorplan.hash
+$(STAMPS)/place.hash:     $(STAMPS)/gpl.hash
+$(STAMPS)/cts.hash:       $(STAMPS)/place.hash
+$(STAMPS)/route.hash:     $(STAMPS)/cts.hash
+$(STAMPS)/final.hash:     $(STAMPS)/route.hash
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+gpl:       $(STAMPS)/gpl.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+	@grep -E "^ +[0-9]+ +[0-9.E+-]* *cells$$|DFFHQN|SDFH|ICGx" $(REPORTS)/synth_stat.txt
+	@grep -i "converted" $(REPORTS)/synth_clockgate.txt
+	touch $@
+
+# The netlist does not depend on the SDC, so a constraint change starts
+# here: the database is read again with the current file. The scan swap
+# rebuilds every flop, which drops the pins that the SDC's exceptions name
+# from the written copy, so the later stages read the SDC itself.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	cp flow/crsic_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp flow/crsic_func.sdc $(RESULTS)/2_floorplan.sdc
+	touch $@
+
+$(STAMPS)/gpl.done: $(STAMPS)/gpl.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/gpl.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+views: $(STAMPS)/final.done
+	$(ORFS) do-generate_abstract
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/crsic.gds
+	cp $(RESULTS)/crsic.lef   $(VIEWS)/crsic.lef
+	cp $(RESULTS)/crsic.lib   $(VIEWS)/crsic.lib
+	cp $(RESULTS)/6_final.v   $(VIEWS)/crsic.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/crsic.spef
+	cp flow/crsic_func.sdc flow/crsic_shift.sdc $(VIEWS)/
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+CHECK_LIBS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_*.lib*)) \
+             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+check-placed: $(STAMPS)/gpl.done
+	CHECK_LIBS="$(CHECK_LIBS)" CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=flow/crsic_func.sdc \
+	  $(OPENROAD) -exit flow/check_flow.tcl 2>&1 | tee $(BUILD)/check_flow.log
+
+# The bad SDC names a synchroniser that does not exist, and the check must
+# fail on it.
+check-placed-bad: $(STAMPS)/gpl.done
+	! CHECK_LIBS="$(CHECK_LIBS)" CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=tests/cases/crsic_unmatched.sdc \
+	  $(OPENROAD) -exit flow/check_flow.tcl > $(BUILD)/check_flow_bad.log 2>&1
+	grep "^FAIL" $(BUILD)/check_flow_bad.log
+
+check-floorplan: $(STAMPS)/gpl.done
+	$(OPENROAD) -python -exit flow/check_floorplan.py -- $(RESULTS)/3_3_place_gp.odb flow/config.mk
+
+# The bad settings move the top layer, the channel, the aspect and the
+# utilisation target, and the check must fail on each.
+check-floorplan-bad: $(STAMPS)/gpl.done
+	! $(OPENROAD) -python -exit flow/check_floorplan.py -- $(RESULTS)/3_3_place_gp.odb \
+	  tests/cases/floorplan_bad.mk
+
+early: $(STAMPS)/gpl.done
+	signoff run signoff/crsic.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+ci-flow: check-placed check-placed-bad early check-floorplan check-floorplan-bad
+
+bench:
+	signoff run signoff/crsic.toml --only lock,design,bench --out build/signoff/bench
+
+ci: bench ci-flow
+
+signoff: $(STAMPS)/final.done
+	signoff run signoff/crsic.toml --out build/signoff/crsic
+
+clean:
+	rm -rf $(BUILD)/orfs $(STAMPS)
+
+FORCE:

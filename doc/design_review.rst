@@ -1,0 +1,183 @@
+===================
+CRSIC Design Review
+===================
+
+Findings against the plan and the tests that cover them.
+
+
+1 Scope
+=======
+
+The plan was reviewed before any design work, with only the requirements and
+the plan as input. Concrete cases were worked through it step by step:
+ordinary operation, limits, errors and mode changes, and the area, pin,
+timing, clock, power and test budgets. Only faults that could be shown with a
+failing case were reported. The plan was corrected for each finding R1 to R11.
+Cases A to C come from a second reading of the plan, in which nothing was run,
+and the plan was corrected for them as well.
+
+Bench runs are named by their ``+test`` argument. ``make xcheck`` is the
+four-state power-up simulation in Icarus. Sign-off checks are named as the
+``signoff`` command names them.
+
+
+2 Findings
+==========
+
+The findings, their fixes and the tests that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - At power-up the sequencer resets to idle and closes all unit gates.
+       The flops behind the gates (skid-buffer valids, bank and lane flags)
+       see no edge during the synchronous reset, so ``m_grid_tvalid`` is
+       random or X after release. A compute reset with both banks full
+       leaves ``s_axis_tready`` low for good.
+     - All clock gates, architectural or inserted by synthesis, are open
+       while their domain's reset is asserted. Each reset lasts at least four
+       cycles of its clock.
+     - ``make xcheck``, sign-off ``gatesim`` from random starts and all
+       ones, ``core_reset``
+   * - R2
+     - high
+     - With ingest behind the idle gate, beat 0 of each symbol that starts
+       from idle is lost. TLAST then arrives at count 199 and the symbol is
+       dropped. In the handset this is the normal case.
+     - The ingest port stage (handshake, beat counter, TUSER and data
+       capture) runs on the free clock.
+     - ``framing`` (one symbol from idle, checked beat by beat, FRAME_ERR
+       clear)
+   * - R3
+     - high
+     - A compute reset of a few ns falls between two APB samples. STATUS
+       does not show it, while ENABLE is back to 0 and the block stops without
+       a sign.
+     - STATUS.CORE_RESET is a sticky compute-domain flag, set by each
+       compute reset and cleared by the next staging copy.
+     - ``core_reset`` (minimum and long pulse, STATUS read until APPLY)
+   * - R4
+     - medium
+     - With symbols A and B back to back, B's TUSER and seeds replace A's
+       while A is still in F2. A's later sweeps use B's positions and
+       pilots, and ``m_grid_tuser`` carries B's slot.
+     - TUSER and the bound configuration are kept per grid bank. Positions
+       and seeds are computed when the sequencer starts a symbol and held
+       until its output sweep ends.
+     - ``workload`` (back to back, TUSER compared), ``passes``, ``cells``
+   * - R5
+     - medium
+     - Loading x1 with 1, 0, ..., 0 at each rewind gives +1+j for group 0
+       at N_ID 0, ns 0, l 0, where the sequence gives -1+j. 196 of 400 bits
+       are wrong.
+     - Each rewind loads x1 with its constant state at n = 1,620 and x2
+       with the jumped seed.
+     - ``python3 model/test_model.py`` (all 200 groups against c(n) from its
+       definition), all bench runs through the model's vectors
+   * - R6
+     - medium
+     - An APB reset while APPLY is pending changes the shadow while the
+       compute domain may still copy it. The result is the defaults
+       (ENABLE 0) or a mix such as PASSES 0 or 5 and SHIFT 6.
+     - The compute domain copies the shadow into a staging register within
+       four ``clk`` cycles of the APPLY write, before the next ``apb_clk``
+       edge, and then acknowledges. The active configuration is loaded from
+       the staging copy between symbols.
+     - ``apb_reset`` (reset at several offsets around a pending apply)
+   * - R7
+     - medium
+     - Events crossed as toggles count a phantom symbol or framing error
+       after either reset alone. Two framing errors one cycle apart cancel
+       out about four times in five.
+     - Each event class crosses by a separate four-phase handshake and merges
+       events while a request is open. The APB side counts a request only
+       after it has seen it low since the APB reset.
+     - ``core_reset``, ``apb_reset`` (SYMBOLS and STATUS after an odd
+       number of symbols), ``framing`` (two one-beat symbols)
+   * - R8
+     - medium
+     - P = -32768(1+j) with s = -1+j gives Re R = 65,536, which wraps in a
+       17-bit R, so the pilot is added instead of removed.
+     - R has 18 bits and the position sums 21 bits.
+     - ``cells`` (saturated estimates at all pilot signs)
+   * - R9
+     - low
+     - Three rules had two readings: the rounding of the cleaned grid when S
+       is 8 mod 16, damping with B = 256 read as signed or b already
+       divided by 256, and damping fields numbered from pass 0.
+     - The cleaned grid is sat10((16Y - S + 8) >>> 4). Damping uses an
+       unsigned B with a signed product. The fields are B1 to B4.
+     - ``cells`` (S = 8 mod 16, B = 256 with H - P negative), ``passes``
+       (a different B in each of four passes)
+   * - R10
+     - low
+     - A compute reset while ``m_grid_tready`` is low at beat 57 withdraws
+       TVALID. A consumer that is not reset sees one packet of 256 beats.
+     - The interface states that a compute reset alone cuts an open output
+       packet without TLAST. The integration notes require the consumers to
+       share ``rst_n``.
+     - ``core_reset`` (stream monitor that expects the cut)
+   * - R11
+     - low
+     - The SRAM model charges 1.345 pJ on each clock edge whatever
+       ``ce_in`` is, and sign-off adds the specified 2.0 mW. An ungated
+       macro then counts about 5 mW, and idle macros keep drawing power.
+     - Each macro's clock has a separate gate on its chip enable inside
+       ``crsic_sram``. The straps over each macro are sized for 5 mW.
+     - Sign-off ``power`` and ``ir``, each macro's power read from the
+       per-instance report
+   * - A
+     - medium
+     - An asynchronous reset assertion drives synchronous-reset flops, clock
+       gates and port outputs untimed. An APB reset just before the edge
+       that completes an APPLY write can leave some shadow fields reset and
+       others new while the compute domain copies the mix. Port outputs such
+       as ``s_axis_tready`` can fall in mid-cycle.
+     - Assertion and release are both synchronised through two flops in
+       each domain, and the ports are driven from flops. The minimum pulse
+       stays four cycles of the domain's clock, because the synchroniser
+       only delays the internal reset, which lasts as long as the pulse
+       within a cycle.
+     - ``apb_reset``, ``core_reset``, ``make xcheck``, sign-off
+       ``crossings`` and ``slack``
+   * - B
+     - high
+     - The two output streams are fed by one sweep. A consumer that holds
+       ``m_grid_tready`` low until it has seen ``m_est_tlast`` hangs the
+       block.
+     - The interface states the largest lead K of one stream over the other
+       and that neither TREADY may wait for progress on the other stream
+       beyond it. The integration notes require the equalizer to accept
+       this, and its conformance is not yet confirmed.
+     - ``grid_stall``
+   * - C
+     - medium
+     - ENABLE = 0 was undefined for ingest and for stored symbols.
+     - Packets are bound to a configuration at their first beat. Packets
+       bound to ENABLE = 0 are consumed and discarded, stored symbols finish
+       with the configuration they were bound to, and storing resumes at a
+       packet boundary.
+     - ``framing``, ``core_reset``
+
+
+3 Checked without a fault
+=========================
+
+The following parts of the plan were recomputed or worked through and found
+sound: the smoother rewrite (equal for SHIFT 1 to 4), the exact halving in the
+despread, the pilot positions, m' = g + 10 and c_init below 2^31, the memory
+roles over one to four passes, the latency sum of 1,901 cycles, the area and
+outline (150 by 225 um), the pin counts per edge, the smoother loop at about
+720 ps of 941, the SRAM read and write paths, the port budgets, the timing of
+the gate enables, idle power at about 6% of full load, 90% gating, ten compute
+scan chains and one APB chain, and an IR drop near 1% fed from the M9 pins.
+These figures are estimates of the plan, and measured values are kept in the
+run records.

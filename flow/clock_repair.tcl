@@ -1,0 +1,32 @@
+# =============================================================================
+# clock_repair.tcl  Port budgets on the built tree, then repair
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# The port delays count from the mean register arrival, which exists only
+# once the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+read_sdc $::env(CRSIC_SDC)
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# The platform bars SDF* so that synthesis maps plain flops. The scan flops
+# placed since may be resized.
+unset_dont_use [get_lib_cells */SDFH*]
+
+estimate_parasitics -placement
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
