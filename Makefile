@@ -9,7 +9,6 @@ export TMPDIR := /tmp
 BUILD     ?= build/flow
 WORK_HOME := $(CURDIR)/$(BUILD)/orfs
 RESULTS   := $(WORK_HOME)/results/asap7/crsic/base
-LOGS      := $(WORK_HOME)/logs/asap7/crsic/base
 REPORTS   := $(WORK_HOME)/reports/asap7/crsic/base
 STAMPS    := $(BUILD)/stamps
 VIEWS     := build/views
@@ -28,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan gpl place cts route final views ci ci-flow check-placed check-placed-bad early \
+.PHONY: all synth floorplan gpl place cts route final views image ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad signoff bench clean FORCE
 all: final
 
@@ -111,15 +110,22 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 # Hand-off views
 # -----------------------------------------------------------------------------
 
+# One session a corner: with both loaded, the fast model takes the slow
+# clock-to-output.
 views: $(STAMPS)/final.done
-	$(ORFS) do-generate_abstract
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/crsic.gds
-	cp $(RESULTS)/crsic.lef   $(VIEWS)/crsic.lef
-	cp $(RESULTS)/crsic.lib   $(VIEWS)/crsic.lib
-	cp $(RESULTS)/6_final.v   $(VIEWS)/crsic.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/crsic.spef
+	cp $(RESULTS)/6_final.gds   $(VIEWS)/crsic.gds
+	cp $(RESULTS)/crsic.lef     $(VIEWS)/crsic.lef
+	cp $(RESULTS)/crsic_slow.lib $(RESULTS)/crsic_fast.lib $(VIEWS)/
+	cp $(RESULTS)/6_final.v     $(VIEWS)/crsic.v
+	cp $(RESULTS)/6_final.spef  $(VIEWS)/crsic.spef
 	cp flow/crsic_func.sdc flow/crsic_shift.sdc $(VIEWS)/
+
+image: $(STAMPS)/place.done
+	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/crsic_place.png IMAGE_PIXELS=1200 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/image.tcl
 
 # -----------------------------------------------------------------------------
 # Checks

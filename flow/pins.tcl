@@ -75,8 +75,12 @@ set column [expr {($core_ux - $core_lx) / ($chains - 1)}]
 for {set i 0} {$i < $chains - 1} {incr i} {
   set x1 [expr {$core_lx + $i * $column + 1.0}]
   set x2 [expr {$core_lx + ($i + 1) * $column - 1.0}]
-  if {$x1 < $middle + 4.0 && $x2 > $middle - 4.0} {
-    set x1 [expr {$middle + 4.0}]
+  if {$x1 < $middle + 4.0 && $x2 > $middle - 5.0} {
+    if {($x1 + $x2) / 2 < $middle} {
+      set x2 [expr {$middle - 5.0}]
+    } else {
+      set x1 [expr {$middle + 4.0}]
+    }
   }
   set_io_pin_constraint -pin_names [list scan_in\[$i\] scan_out\[$i\]] -region bottom:$x1-$x2
 }

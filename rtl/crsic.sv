@@ -6,7 +6,7 @@ module crsic
   import crsic_pkg::*;
 #(
   parameter int NUM_CELLS   = 3,
-  parameter int SCAN_CHAINS = 12
+  parameter int SCAN_CHAINS = 13
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -26,5 +26,8 @@ ten-deep stream buffers (1,850 flops), the cancellation network (1,631) and the
 sequencer's macro-side read and write registers (1,135). Nothing was removed
 to reach a size, and no logic was added.
 
-The compute domain holds about 8,500 flops at three cells, which needs 11
-chains of at most 800 flops, and the APB domain one more, so SCAN_CHAINS is 12.
+The compute domain held about 8,500 flops at three cells in this run, which
+needs 11 chains of at most 800 flops, and the APB domain one more, so
+SCAN_CHAINS was first set to 12. The five-stage network that followed raised
+the clk flops to 9,267 (9,420 in all, placement run of flow_placement.rst),
+which needs 12 chains, so SCAN_CHAINS is now 13.
