@@ -149,8 +149,8 @@ packet. Outside packets TVALID is 0.
 3.3 Back-pressure
 -----------------
 
-The two streams are fed by one sweep, and each has a buffer of K = 10 beats in
-the output unit (an output register and nine entries). A stall on one stream
+The two streams are fed by one sweep, and each has a buffer of K = 11 beats in
+the output unit (an output register and ten entries). A stall on one stream
 does not stop the other stream's buffered beats, and the sweep issues a group
 only while both buffers have room for everything in flight. When one stream is
 stalled, the other therefore delivers at most K beats more than the stalled

@@ -19,7 +19,7 @@ module crsic_tb;
   localparam int NO_RECORD      = -1;
 
   // Output buffer depth K, the largest lead of one stream over the other
-  localparam int LEAD_BEATS     = 10;
+  localparam int LEAD_BEATS     = 11;
 
   localparam int LATENCY_LIMIT  = 2100;
   localparam int IDLE_CYCLES    = 4000;
