@@ -16,9 +16,9 @@ failing case were reported. The plan was corrected for each finding R1 to R11.
 Cases A to C come from a second reading of the plan, in which nothing was run,
 and the plan was corrected for them as well.
 
-Bench runs are named by their ``+test`` argument. ``make xcheck`` is the
-four-state power-up simulation in Icarus. Sign-off checks are named as the
-``signoff`` command names them.
+Bench runs are named by their ``+test`` argument. ``make check-xcheck`` runs
+the four-state power-up simulation in Icarus (``checks/xcheck/run.sh``).
+Sign-off checks are named as the ``signoff`` command names them.
 
 
 2 Findings
@@ -42,11 +42,13 @@ The findings, their fixes and the tests that cover them are listed below.
        see no edge during the synchronous reset, so ``m_grid_tvalid`` is
        random or X after release. A compute reset with both banks full
        leaves ``s_axis_tready`` low for good.
-     - All clock gates, architectural or inserted by synthesis, are open
-       while their domain's reset is asserted. Each reset lasts at least four
+     - All clock gates in front of flops with a reset, architectural or
+       inserted by synthesis, are open while their domain's reset is
+       asserted, and the unit gates stay open for a flush after a compute
+       reset (CRSIC Specification, section 8). Each reset lasts at least four
        cycles of its clock.
-     - ``make xcheck``, sign-off ``gatesim`` from random starts and all
-       ones, ``core_reset``
+     - ``make check-xcheck``, sign-off ``gatesim`` from random starts and
+       all ones, ``core_reset``
    * - R2
      - high
      - With ingest behind the idle gate, beat 0 of each symbol that starts
@@ -106,8 +108,13 @@ The findings, their fixes and the tests that cover them are listed below.
      - medium
      - P = -32768(1+j) with s = -1+j gives Re R = 65,536, which wraps in a
        17-bit R, so the pilot is added instead of removed.
-     - R has 18 bits and the position sums 21 bits.
-     - ``cells`` (saturated estimates at all pilot signs)
+     - R has 18 bits and the position sums 21 bits. With three cells at most
+       three lanes share a position, and no vector saturates both parts of
+       an estimate, so the RTL is not tested at R = 65,536. The 18-bit R is
+       kept as specified.
+     - ``cells`` (one part of an estimate saturated, R beyond 16 bits up to
+       40,848 but not 65,536), ``python3 model/test_model.py`` (R = 65,536
+       in the model's rule only)
    * - R9
      - low
      - Three rules had two readings: the rounding of the cleaned grid when S
@@ -141,31 +148,36 @@ The findings, their fixes and the tests that cover them are listed below.
        that completes an APPLY write can leave some shadow fields reset and
        others new while the compute domain copies the mix. Port outputs such
        as ``s_axis_tready`` can fall in mid-cycle.
-     - Assertion and release are both synchronised through two flops in
-       each domain, and the ports are driven from flops. The minimum pulse
-       stays four cycles of the domain's clock, because the synchroniser
-       only delays the internal reset, which lasts as long as the pulse
-       within a cycle.
-     - ``apb_reset``, ``core_reset``, ``make xcheck``, sign-off
-       ``crossings`` and ``slack``
+     - ``crsic_reset_sync`` samples assertion and release alike through two
+       flops of the domain's clock, so every flop sees a registered reset,
+       and the ports are driven from flops. The minimum pulse stays four
+       cycles of the domain's clock, because the synchroniser only delays the
+       internal reset, which lasts as long as the pulse within a cycle.
+     - ``apb_reset`` (reset around a pending apply), ``core_reset``
+       (four-cycle pulse, beat offered at the release), ``make
+       check-xcheck``, sign-off ``crossings`` and ``slack``
    * - B
      - high
      - The two output streams are fed by one sweep. A consumer that holds
        ``m_grid_tready`` low until it has seen ``m_est_tlast`` hangs the
        block.
-     - The interface states the largest lead K of one stream over the other
-       and that neither TREADY may wait for progress on the other stream
-       beyond it. The integration notes require the equalizer to accept
-       this, and its conformance is not yet confirmed.
-     - ``grid_stall``
+     - Each stream has its own buffer of 11 beats, and a group is issued
+       only while both buffers have room. The interface states the largest
+       lead, K = 11 beats, and that neither TREADY may wait for progress on
+       the other stream beyond it. The integration notes require the
+       equalizer to accept this, and its conformance is not yet confirmed.
+     - ``grid_stall``, ``est_stall`` (the free stream delivers exactly 11
+       beats)
    * - C
      - medium
      - ENABLE = 0 was undefined for ingest and for stored symbols.
-     - Packets are bound to a configuration at their first beat. Packets
-       bound to ENABLE = 0 are consumed and discarded, stored symbols finish
-       with the configuration they were bound to, and storing resumes at a
-       packet boundary.
-     - ``framing``, ``core_reset``
+     - ``crsic_ingest`` binds each packet to the active configuration at its
+       first beat. Packets bound to ENABLE = 0 are accepted and discarded
+       without an event, stored symbols finish with the configuration they
+       were bound to, and storing resumes at a packet boundary.
+     - ``framing`` (a packet at ENABLE = 0), ``core_reset`` (packet
+       discarded after the reset), ``apply_race`` (binding at the first
+       beat)
 
 
 3 Checked without a fault
@@ -179,5 +191,43 @@ outline (150 by 225 um), the pin counts per edge, the smoother loop at about
 720 ps of 941, the SRAM read and write paths, the port budgets, the timing of
 the gate enables, idle power at about 6% of full load, 90% gating, ten compute
 scan chains and one APB chain, and an IR drop near 1% fed from the M9 pins.
-These figures are estimates of the plan, and measured values are kept in the
-run records.
+These figures are estimates of the plan. Section 4 gives those that later
+changes replaced.
+
+
+4 Changes after the review
+==========================
+
+The design has changed in the ways listed below since the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Change
+     - Basis
+     - Effect
+   * - ``NUM_CELLS`` is 3 (six lanes). CELL3 is unmapped, and the
+       configuration word keeps four slots.
+     - Trial synthesis, 65,028 cells with four tracked cells and 53,312 with
+       three (run record *Trial synthesis and the number of tracked cells*)
+     - R = 65,536 is no longer reached (R8).
+   * - The network has five stages, and each output stream buffer 11 beats.
+     - The network is pipelined for the clock. Eleven beats cover the credit
+       loop of 4 + 5 + 1 + 1 cycles at one beat a cycle.
+     - A latency of 1,898 cycles by the RTL's stages, also measured in the
+       bench run ``+test=workload``, replaces 1,901. K = 11.
+   * - ``SCAN_CHAINS`` is 13.
+     - 9,267 ``clk`` flops and 153 ``apb_clk`` flops (run record *Placement
+       runs of the crsic block*, section 1)
+     - 12 compute chains and one APB chain replace ten and one.
+   * - Core of 154.656 by 232.200 um, not yet fixed.
+     - Placement run, 54.2% utilisation after placement (same record,
+       section 1)
+     - Replaces the outline of 150 by 225 um.
+   * - The SRAM clock branch 50 ps ahead of the registers is not built.
+     - Clock tree run (same record, section 5)
+     - The SRAM read and write paths assume the branch, so their margins
+       are open.
+
+No review of these changes is recorded.

@@ -12,8 +12,8 @@ The block has one ingest stream from the FFT, two output streams to the
 equalizer, an APB3 register port and the scan ports. The ingest and output
 streams are AXI4-Stream on ``clk``, and the register port is on ``apb_clk``.
 The two clocks are asynchronous to each other. The ports are listed below.
-SCAN_CHAINS is the top's parameter for the number of scan chains, derived in
-the CRSIC Specification, section 10.
+SCAN_CHAINS is the top's parameter for the number of scan chains. It is 13,
+as derived in the CRSIC Specification, section 10.
 
 ======================  ====  ===========  ==========  =====================================
 Port                    Dir   Bits         Clock       Function
@@ -177,7 +177,7 @@ An access completes with PSLVERR high and changes nothing in the following
 cases:
 
 - any access to an unmapped offset, which includes all offsets with
-  ``apb_paddr[1:0]`` not 0 and CELL3 (0x2C) when NUM_CELLS = 3,
+  ``apb_paddr[1:0]`` not 0 and offset 0x2C (section 5),
 - a write with a field out of range (table in section 5),
 - a write to SYMBOLS,
 - a write to CTRL, SWEEP, DAMP12, DAMP34 or CELLc while PENDING is 1.
@@ -222,13 +222,12 @@ Offset  Register    Bits     Field                            Access  Reset    R
                     [17:16]  PORTS                            RW      0        0 to 2
 0x28    CELL2       [8:0]    ID                               RW      0        0 to 503
                     [17:16]  PORTS                            RW      0        0 to 2
-0x2C    CELL3       [8:0]    ID                               RW      0        0 to 503
-                    [17:16]  PORTS                            RW      0        0 to 2
 0x30    SYMBOLS     [15:0]   symbols completed                RO      0        wraps
 ======  ==========  =======  ===============================  ======  =======  ========
 
 CTRL, SWEEP, DAMP12, DAMP34 and CELLc form the shadow configuration, and reads
-return the shadow. CELL3 is unmapped when NUM_CELLS = 3. The shadow reaches
+return the shadow. The block tracks three cells, so offset 0x2C, where a
+four-cell build has CELL3, is unmapped. The shadow reaches
 the compute domain only by an apply (section 6). A cell with PORTS = 0 is not
 tracked, and a lane without a port is masked. A write of CTRL with APPLY = 0
 changes ENABLE only, and a write with APPLY = 1 writes ENABLE and starts an
@@ -278,11 +277,12 @@ resumes with the first packet that starts after a configuration with ENABLE =
 
 Symbol done, framing error and symbol error each cross to the APB domain by a
 separate four-phase handshake. Events of one class that arrive while its
-handshake is open are merged into one. STATUS shows an event within six
-``apb_clk`` cycles of the ``clk`` cycle that raised it. Symbols finish at
-least about 640 ``clk`` cycles apart, which is well over one round trip of the
-handshake, so SYMBOLS counts every symbol. Two framing errors close together
-can merge, which leaves FRAME_ERR set as for one.
+handshake is open are merged into one. When the handshake is idle, STATUS
+shows an event within six ``apb_clk`` cycles of the ``clk`` cycle that raised
+it. Symbols finish at least 216 ``clk`` cycles apart, which is the period of
+symbol errors, because they run the output sweep only. This is well over one
+round trip of the handshake, so SYMBOLS counts every symbol. Two framing
+errors close together can merge, which leaves FRAME_ERR set as for one.
 
 
 8 Resets

@@ -11,7 +11,7 @@ LTE CRS interference canceller for one receive antenna, ASAP7, 1.0625 GHz.
 The CRS interference canceller (CRSIC) receives the frequency grid of one
 receive antenna of a 20 MHz LTE carrier with normal cyclic prefix, one
 CRS-bearing OFDM symbol at a time. It estimates the channel of CRS ports 0 and
-1 of up to four tracked cells, removes the neighbour cells' pilots from the
+1 of up to three tracked cells, removes the neighbour cells' pilots from the
 grid, and passes the cleaned grid and the serving cell's estimates to the
 equalizer. The modem holds eight instances, one for each of four receive
 antennas on each of two component carriers.
@@ -28,12 +28,16 @@ for port 0 in symbol 0 and for port 1 in symbol 4, and v = 3 otherwise. The
 pilot comb index is therefore the group index g, and a sweep over the symbol
 processes one group per cycle.
 
-The parameter ``NUM_CELLS`` sets the number of tracked cells to 3 or 4. Four
-are planned, and the value is fixed after the first synthesis. Cell 0 is the
-serving cell. Lane i = 2c + p serves port p of cell c, so the block has
-2 NUM_CELLS lanes. A lane is active when p is less than the cell's PORTS
-setting. An inactive (masked) lane contributes nothing to the cancellation and
-gives zero estimates.
+The parameter ``NUM_CELLS`` sets the number of tracked cells. The
+specification allows 3 or 4, and the block uses 3. The trial synthesis gave
+65,028 cells with four tracked cells and 53,312 with three, and three come
+nearest the specification's size of about 50,000 placed cells (run record
+*Trial synthesis and the number of tracked cells*). The group rate does not
+depend on it. Cell 0 is the serving cell. Lane i = 2c + p serves port p of
+cell c, so the block has 2 NUM_CELLS = 6 lanes. A lane is active when p is
+less than the cell's PORTS setting. An inactive (masked) lane contributes
+nothing to the cancellation and gives zero estimates. The configuration word
+keeps four cell slots, and the slot of cell 3 stays at its defaults.
 
 The specification's targets are listed below.
 
@@ -45,6 +49,8 @@ Compute clock                           1.0625 GHz (941 ps) at SS, 0.63 V, 100 C
 APB clock                               200 MHz, asynchronous to ``clk``
 Latency, four passes, outputs ready     at most 2,100 cycles, last input beat
                                         to last output beat
+Size                                    about 50,000 placed cells and eight
+                                        256 x 128 SRAMs
 Scan                                    full scan, at most 800 flops a chain,
                                         APB domain on a separate chain, shift at
                                         100 MHz
@@ -118,7 +124,8 @@ Estimates          H, F, P and E are 16-bit signed I and Q with 4 fraction bits
 Pilot s            s = (1 - 2c(2m')) + j(1 - 2c(2m'+1)) with m' = g + 10. Both
                    ports of a cell use the same s.
 Regenerated        R = P s, 18-bit signed, exact. P = -32768(1+j) with s = -1+j
-pilot R            gives Re R = 65,536, which is the reason for the 18th bit.
+pilot R            would give Re R = 65,536, which is the reason for the 18th
+                   bit.
 Position sum S     S(p) is the sum of R over the active lanes at position p,
                    21-bit signed. In sweep O only the active lanes of cells 1
                    to NUM_CELLS-1 are summed.
@@ -141,6 +148,12 @@ Estimate output    E of the final pass for lanes 0 and 1, zero for a masked
 The smoother's output stays between the smallest and largest input, so it
 needs no saturation. With Bn = 256 the damping gives E = H, and with Bn = 0 it
 gives E = P.
+
+With three cells at most three lanes share a position, because the two ports
+of a cell never do. The testbench's vectors saturate one part of an estimate
+but never both at once, so they reach Re R = 40,848, beyond 16 bits, but not
+65,536. Only the model's own test covers R = 65,536. R keeps its 18 bits and S
+its 21 bits.
 
 3.2 Pilot sequence
 ------------------
@@ -191,8 +204,9 @@ output, 50 ps setup and hold, typical view only), each behind the wrapper
 Macros        Role                    Word layout                                        Words
 ============  ======================  =================================================  =====
 G0, G1        grid ping-pong          one beat a word at address g, bits 119:0           200
-EA0, EA1      estimate pair A         lanes 0 to 3 in EA0, 4 to 7 in EA1, lane i at      200
-                                      bits 32(i mod 4) + 31 to 32(i mod 4), I low
+EA0, EA1      estimate pair A         lanes 0 to 3 in EA0, lanes 4 and 5 in EA1, lane i  200
+                                      at bits 32(i mod 4) + 31 to 32(i mod 4), I low,
+                                      EA1 bits 127:64 written as zero
 EB0, EB1      estimate pair B         as pair A                                          200
 FS0, FS1      forward scratch F       as pair A                                          200
 ============  ======================  =================================================  =====
@@ -211,11 +225,12 @@ O      read                       idle          read (final)    idle
 =====  =========================  ============  ==============  ======
 
 Ingest writes the other grid bank at any time, and the two ports do not
-address the same bank in one cycle. A sweep starts only once the previous
-sweep's last write has reached its macro. Read data is valid in the cycle
-after the read and, because each macro's clock is gated by its chip enable,
-holds until the next access. The read data are registered at the macro edge,
-and at least two register stages lie between a macro and any lane's loop.
+address the same bank in one cycle. The first read of a sweep reaches its
+macro one cycle after the previous sweep's last write. Read data is valid in
+the cycle after the read and, because each macro's clock is gated by its chip
+enable, holds until the next access. The read data are registered at the macro
+edge, and at least two register stages lie between a macro and any lane's
+loop.
 
 
 5 Latency and throughput
@@ -223,43 +238,60 @@ and at least two register stages lie between a macro and any lane's loop.
 
 For an isolated symbol at four passes with both output TREADYs high, the last
 output beat must leave at most 2,100 cycles after the last input beat. The
-budget below gives the plan's estimate and the count of the RTL's pipeline
-stages. Each sweep takes 200 issue cycles and then drains through four read
-stages (address, macro read, edge register, stage register), the network (four
-stages, skipped by backward sweeps), a lane (three stages forward, four
-backward) or the output buffer (one stage).
+count below follows the RTL's pipeline stages. Before the first sweep, three cycles write
+the last grid word, mark the bank full and start the seed unit, which takes
+NUM_CELLS + 2 cycles, and one more cycle enters the sweep. Each sweep takes 200
+issue cycles and then drains through four read stages (address register,
+macro read, edge register, stage register), the cancellation network (five
+stages, skipped by backward sweeps) and a lane (three stages forward, four
+backward). The next sweep issues in the cycle after the last group leaves the
+lanes. The output sweep ends when its last group has passed the network and
+the output register (one stage). The budget of the plan and the count from the
+RTL are compared below.
 
-====================================================  ==========  ==========
-Step                                                  Plan        RTL
-====================================================  ==========  ==========
-Last input beat to the first issue, seeds for all     8           9
-cells
-Forward sweep, 200 + 4 + 4 + 3                        211         211
-Backward sweep, 200 + 4 + 4                           210         208
-Four passes                                           1,684       1,676
-Output sweep to the last beat, 199 + 4 + 4 + 1        209         208
-Total                                                 1,901       1,893
-====================================================  ==========  ==========
+====================================  ==========  ===========================
+Step                                  Plan        RTL
+====================================  ==========  ===========================
+Last input beat to the first issue    8           3 + 5 + 1 = 9
+Forward sweep                         211         200 + 4 + 5 + 3 = 212
+Backward sweep                        210         200 + 4 + 4 = 208
+Four passes                           1,684       4 x (212 + 208) = 1,680
+Output sweep to the last beat         209         199 + 4 + 5 + 1 = 209
+Total                                 1,901       1,898
+====================================  ==========  ===========================
 
-The plan's margin is 2,100 - 1,901 = 199 cycles, or about 22 cycles for each
-of the nine sweep turn-arounds. The RTL's stages leave 207 cycles. At 941 ps,
-1,893 cycles take 1.78 us against a limit of 1.98 us. The testbench prints the
-largest latency over its isolated four-pass symbols as ``FIGURE latency_cycles
-N``, and sign-off holds it to the limit ``bench_max_latency_cycles``. Measured
-values are kept in the run records.
+The RTL's count leaves 2,100 - 1,898 = 202 cycles of margin, about 22 cycles
+for each of the nine sweep turn-arounds. At 941 ps, 1,898 cycles take 1.79 us
+against a limit of 1.98 us. The testbench prints the largest latency over its
+isolated four-pass symbols as ``FIGURE latency_cycles N``, and sign-off holds
+it to the limit ``bench_max_latency_cycles``.
 
-Under back-to-back symbols the engine is the bottleneck at about 1,900 cycles
-a symbol at four passes, while a symbol arrives in 200 beats. Ingest therefore
-stalls when both grid banks are full. In the handset the block runs for about
-2 us at intervals of 214 us or more and is idle otherwise.
+Under back-to-back symbols the engine is the bottleneck, while a symbol
+arrives in 200 beats. Ingest therefore stalls when both grid banks are full.
+The next symbol's first issue follows the output sweep's first issue by
+200 + 4 + 5 = 209 cycles to the last group, one to start the seed unit,
+NUM_CELLS + 2 in it and one to enter the sweep, that is 216 cycles. A
+four-pass symbol thus takes 1,680 + 216 = 1,896 cycles. The measured values
+are given below and agree with these counts.
+
+========================================  ==============  ========================
+Measured                                  Cycles          Source
+========================================  ==============  ========================
+Latency, isolated four-pass symbol        1,898           bench run
+                                                          ``+test=workload``
+Symbol period, back to back, four passes  1,896           bench run
+                                                          ``+test=workload``
+========================================  ==============  ========================
+
+In the handset the block runs for about 2 us at intervals of 214 us or more
+and is idle otherwise.
 
 
 6 Units
 =======
 
-The units and their first cell estimates (synthesised, before buffering) are
-listed below. The placed count is expected to be 30 to 45% higher, that is 42k
-to 46k cells.
+The units and the plan's first cell estimates (synthesised, before buffering)
+are listed below.
 
 ======================  ========================  =================================================  =========
 Unit                    Module                    Function                                           Cells
@@ -270,22 +302,27 @@ Seeds                   ``crsic_pilot_seed``      c_init, x2 jump and positions,
 Pilot generators        ``crsic_pilot_gen``       two Gold bits a cycle, rewind                      0.5k
                         (NUM_CELLS)
 Cancellation network    ``crsic_cancel``          R of each lane, sums per position, lane            11k
-                                                  select, despread
+                                                  select, despread, five stages
 Lanes                   ``crsic_lane``            smoother for both directions, damping with a       13k
                         (2 NUM_CELLS)             pipelined 17 x 9 multiply
 Output                  ``crsic_output``          neighbour removal, rounding, saturation, two       3k
-                                                  stream masters with separate buffers
-Sequencer               ``crsic_sequencer``       sweep schedule, memory roles, stage and clock      0.8k
-                                                  gate enables
+                                                  stream masters with buffers of 11 beats
+Sequencer               ``crsic_sequencer``       sweep schedule, memory roles, edge and stage       0.8k
+                                                  registers, clock gate enables
 Registers               ``crsic_apb_regs``        APB3 slave, configuration shadow, status           1.2k
 Crossings               ``crsic_config_cdc``      apply handshake and staging copy, event            0.6k
                                                   handshakes, status synchronisers
-Wrappers                ``crsic_sram``,           macro behind a clock gate, ICG, two-flop   
+Wrappers                ``crsic_sram``,           macro behind a clock gate, ICG, two-flop
                         ``crsic_clock_gate``,     synchroniser, reset synchroniser
                         ``crsic_sync``,
                         ``crsic_reset_sync``
 Total                                                                                                about 32k
 ======================  ========================  =================================================  =========
+
+The RTL is well above this estimate. Its trial synthesis gave 53,312 cells
+with three tracked cells (run record *Trial synthesis and the number of
+tracked cells*), and the placement run placed 53,633 cells from 52,968
+synthesised ones (run record *Placement runs of the crsic block*, section 1).
 
 The network forms, for each position p and part, the sum S(p) of R over the
 active lanes at p, and then each lane's X from Y(pos) - S(pos) + R. The
@@ -336,20 +373,28 @@ Logic and wires                                742
 
 The loop starts and ends at the same register, so the common clock path costs
 no OCV. The design review estimated the whole loop at about 720 ps, against
-the 827 ps available.
+the 827 ps available. The budget is not yet met in layout. The loop missed
+setup at SS by 27.6 ps after the clock tree and by 24.4 ps after global
+routing (run record *Placement runs of the crsic block*, sections 5 and 7).
 
 7.3 SRAM paths
 --------------
 
-The macro clocks are fed from a separate branch, about 50 ps ahead of the
-register tree, measured after the macro's clock gate. The read path then has
-941 - 28 - 45 - 1.1 x 218 + 50 = 678 ps from the macro pin to the edge
+The macro clocks are to be fed from a separate branch, about 50 ps ahead of
+the register tree, measured after the macro's clock gate. The read path then
+has 941 - 28 - 45 - 1.1 x 218 + 50 = 678 ps from the macro pin to the edge
 register, which is left for wires. The write and address path has
 941 - 28 - 1.05 x 85 - 1.1 x 50 - 50 = 719 ps for the grid write mux and the
 wires. At FF the macro's 50 ps hold plus 10% and 8 ps of uncertainty needs
 63 ps, which the 50 ps of skew and a clock to Q of about 30 ps cover. Without
 the early branch, each of the 1,104 macro inputs would need several hold
 buffers.
+
+The early branch is open. In the placement run no tree net near the macros
+arrived early enough, so the macro gates stay on the register tree, and the
+branch needs buffers of its own from the root (run record *Placement runs of
+the crsic block*, section 5). Until it is built, the read path has 50 ps less
+and the macro inputs' hold must be met by buffers.
 
 7.4 Port budgets
 ----------------
@@ -365,20 +410,26 @@ Ports                              Outside delay    Clock      Inside share
 ``m_grid_*`` out and in            470 ps           ``clk``    443 ps
 ``m_est_*`` out and in             423 ps           ``clk``    490 ps
 ``apb_p*`` in and out              2.5 ns           apb_clk    2.35 ns
-``scan_*``, all ports in shift     40% of 10 ns     both       5.85 ns or more
+``scan_*`` in ``func``, 40%        376 ps, 2 ns     both       537 ps, 2.85 ns
+All ports in ``shift``, 40%        4 ns             both       5.85 ns or more
 =================================  ===============  =========  ===============
 
-Inputs are driven by ``BUFx4_ASAP7_75t_L``. Outputs load 10 fF, except the
-``s_axis_*`` ports at 4 fF. The TREADY budgets equal the data budgets of their
-streams. To fit these shares, outputs come straight from flops, inputs pass
-through shallow logic into flops, and ``s_axis_tready`` is computed one cycle
-ahead. Ingest sits at the west pins and the output unit at the east pins.
+In ``func`` the scan ports of the compute chains and ``scan_en`` count against
+``clk`` and those of the APB chain against ``apb_clk``. The paths from
+``scan_en`` to the APB domain are bounded at 2 ns instead, because the two
+clocks have no common edge. Inputs are driven by ``BUFx4_ASAP7_75t_L``.
+Outputs load 10 fF, except the ``s_axis_*`` ports at 4 fF. The TREADY budgets
+equal the data budgets of their streams. To fit these shares, outputs come
+straight from flops, inputs pass through shallow logic into flops, and
+``s_axis_tready`` is computed one cycle ahead. Ingest sits at the west pins and
+the output unit at the east pins.
 
 7.5 Clock-domain crossings
 --------------------------
 
 The crossings are listed below. Each path between the domains is bounded by
-``set_max_delay -ignore_clock_latency`` with its hold check removed.
+``set_max_delay -ignore_clock_latency`` to one ``clk`` period with its hold
+check removed.
 
 ======================================  ============================  ======================================
 Crossing                                Scheme                        Note
@@ -410,10 +461,12 @@ flops have none.
 Only control state is reset (valids, state machines, counters, flags, pointers
 and port outputs that must be low). Datapath registers have no reset and hold
 with a plain enable, so synthesis can gate them. A synchronous reset needs
-clock edges, so all clock gates, architectural or inserted by synthesis, are
-open while their domain's reset is asserted. After a compute reset the
-sequencer keeps the unit gates open for 32 more cycles, so the valid pipelines
-inside the gated units empty before the gates first close. The ports that
+clock edges, so every clock gate in front of a flop with a reset, architectural
+or inserted by synthesis, is open while its domain's reset is asserted. The
+sequencer's gate-enable flops are set by the compute reset and stay set for 32
+cycles after it ends, so the valid pipelines inside the gated units empty
+before the gates first close. No symbol starts in that time. The macro
+gates follow the chip enables, which are held low in reset. The ports that
 offer or accept a transfer (``s_axis_tready``, both TVALIDs, ``apb_pready``)
 are flops that reset to 0. The reset timing at the ports, the minimum pulse
 and the effect of each reset on the other domain, on packets, applies and
@@ -426,11 +479,12 @@ events are specified in the CRSIC Interface, section 8.
 The engine's datapath units are behind unit clock gates that close at idle.
 The gated units are the seeds, the pilot generators, the network, the lanes,
 the output buffers' data and the SRAM edge registers. Each gate's enable comes
-from a dedicated flop in the sequencer (enable = unit_enable or reset).
-Synthesis adds gates on register enables so that at least 90% of the flops are
-gated, which allows about 750 ungated flops of the estimated 7,500. Each macro
-sits behind a gate enabled by its chip enable, because the macro model charges
-energy on each clock edge.
+from a dedicated flop in the sequencer. Synthesis adds gates on register
+enables so that at least 90% of the flops are gated. In the placement run
+9,297 of the 9,420 flops (98.7%) are behind a clock gate (run record
+*Placement runs of the crsic block*, section 1). Each macro sits behind a gate
+enabled by its chip enable, because the macro model charges energy on each
+clock edge.
 
 The clock pin is at mid-south, and a trunk runs to the centre, where the unit
 gates stand beside the sequencer flops that enable them. Those flops are
@@ -446,15 +500,18 @@ enable of all gates is ``scan_en``.
 10 Scan
 =======
 
-Scan uses ``SDFHx*`` flops, swapped in by script after synthesis. Their QN
+Scan uses ``SDFHx*`` flops, swapped in by script after the floorplan. Their QN
 output inverts the data at each stage. ICGs open when ``scan_en`` is 1. The
 compute domain has ceil(flops / 800) balanced chains, and the APB domain one
-separate chain. With the estimated 7,500 compute flops this gives
-ceil(7,500 / 800) = 10 chains of 750 flops, plus the APB chain, which makes
-11 chains. The number is the top's ``SCAN_CHAINS`` parameter, which is set
-from the flop count of the first synthesis.
+separate chain. The placement run holds 9,267 flops on ``clk`` and 153 on
+``apb_clk`` (run record *Placement runs of the crsic block*, section 1). This
+gives ceil(9,267 / 800) = 12 compute chains of 772 or 773 flops, and with the
+APB chain of 153 flops 13 chains. The top's ``SCAN_CHAINS`` parameter is
+therefore 13. The later synthesis with the five-stage network has 9,622 flops
+in all (same record, section 8). The APB domain's RTL has not changed, so about
+9,469 of them are on ``clk``, which still fits 12 compute chains.
 
-The chains are stitched by placement and start and end near the south scan
+The chains are stitched after placement and start and end near the south scan
 pins. No chain ends on a synchroniser's first stage.
 
 
@@ -483,9 +540,9 @@ small, as the following sizing shows. Each macro has 110 VDD and 111 VSS rails
 on M4 across its width. M5 straps 0.12 um wide at a 2.16 um pitch a net give
 seven straps a net over the macro, with 770 V4 cuts where they cross the VDD
 rails. At 11.8 ohm a cut the vias drop 7.9 mA x 11.8 / 770 = 0.12 mV. Each
-strap carries 1.1 mA spread over 84 um. It is fed by M6 straps at a 5.4 um pitch,
-so at the platform's 3.9 ohm/um for a 0.12 um M5 strap its largest drop is
-0.013 mA/um x 3.9 ohm/um x 5.4² um² / 8 = 0.19 mV. The straps over a macro
+strap carries 1.1 mA spread over 84 um. It is fed by M6 straps at a 5.4 um
+pitch, so at the platform's 3.9 ohm/um for a 0.12 um M5 strap its largest drop
+is 0.013 mA/um x 3.9 ohm/um x 5.4² um² / 8 = 0.19 mV. The straps over a macro
 thus take about 0.05% of the supply. The rest of the limit is left to the M6
 to M9 mesh and the standard-cell rails, and the measured drop comes from the
 sign-off ``ir`` check.
@@ -509,13 +566,23 @@ on critical paths, up to 35% of cells, and RVT serves leakage recovery.
 12.1 Area and outline
 ---------------------
 
-The plan estimates 6,800 um² of standard cells, of which the 7,500 scan flops
-(SDFHx1, 0.365 um² each) take 2,730 um². The eight macros of
-16.72 x 84 um take 11,236 um². At 54% utilization the core is
-(6,800 + 11,236) / 0.54 = 33,400 um², and a height to width ratio of 3:2
-gives 149 um by 224 um. The plan rounds this to 150 um by 225 um (33,750 um²,
-53.4%), and the dimensions below use these figures. The final outline is fixed at RTL freeze from the measured
-area.
+The outline is computed by the floorplan script from the synthesised area, with
+each flop counted at the area of its scan flop. The core area is the cell and
+macro area divided by 0.54, and the width follows from a height to width ratio
+of 3:2. The width is rounded up to the 0.054 um site and the height to the
+0.27 um row. The die adds 1.08 um on each side.
+
+The plan estimated 6,800 um² of standard cells, which with the eight macros
+of 16.72 x 84 um (11,236 um²) gives a core of 33,400 um², about 150 by
+225 um. The placement run started from 8,132 um² of standard cells (run record
+*Placement runs of the crsic block*, section 1). Its core is
+(8,132 + 11,236) / 0.54 = 35,867 um², so the width is
+sqrt(35,867 / 1.5) = 154.63 um, rounded to 154.656 um, and the height
+1.5 x 154.656 = 231.98 um, rounded to 232.200 um. The die is 156.816 by
+234.360 um, and utilisation after placement, with 8,243 um² of placed cells,
+is 54.2%. This is the outline of that run and is not yet fixed. The final
+outline is fixed at RTL freeze from the measured area. The sizes below are
+derived from the run's core of 154.656 by 232.200 um.
 
 12.2 Macros
 -----------
@@ -523,50 +590,58 @@ area.
 The macros (16.72 um wide, 84 um high, pins on one long edge on M4, M1 to M4
 blocked) stand in two rows of four, flush with the north and south core edges,
 in facing pairs around 25 um channels. One pair is 2 x 16.72 + 25 = 58.44 um
-wide, so two pairs leave a gap of 150 - 2 x 58.44 = 33.12 um between them. The
-north row is listed below from the west. The south row mirrors it with G0,
-EA1, EB1 and FS1 in the same places.
+wide, so two pairs leave a gap of 154.656 - 2 x 58.44 = 37.776 um between them.
+The north row is listed below from the west, in core coordinates. The south
+row mirrors it with G0, EA1, EB1 and FS1 in the same places.
 
-=========  ===============  ===========  ============================
-Macro      x (um)           Pins face    Neighbour across the channel
-=========  ===============  ===========  ============================
-G1         0 to 16.72       east         EA0
-EA0        41.72 to 58.44   west         G1
-EB0        91.56 to 108.28  east         FS0
-FS0        133.28 to 150    west         EB0
-=========  ===============  ===========  ============================
+=========  ====================  ===========  ============================
+Macro      x (um)                Pins face    Neighbour across the channel
+=========  ====================  ===========  ============================
+G1         0 to 16.72            east         EA0
+EA0        41.72 to 58.44        west         G1
+EB0        96.216 to 112.936     east         FS0
+FS0        137.936 to 154.656    west         EB0
+=========  ====================  ===========  ============================
 
-The rows occupy y = 141 to 225 um (north) and 0 to 84 um (south), which leaves
-a middle band of 225 - 2 x 84 = 57 um. The middle band carries the data flow
-from west to east. Ingest is at the west pins, the network at the centre, the
-lanes of cells 0 and 1 towards the north row and those of cells 2 and 3
-towards the south row, and the output unit at the east pins. The 33 um gaps
-let the clock trunk enter from mid-south and hold the APB logic under its
-north pins. Soft blockages keep the placer out of the channel mouths except
-for the macro-side registers.
+The rows occupy y = 148.2 to 232.2 um (north) and 0 to 84 um (south), which
+leaves a middle band of 232.2 - 2 x 84 = 64.2 um. Where rounding the origin to
+the pin tracks would push a north macro past the core edge, the macro script
+steps it down a row at a time. The middle band carries the data flow from west
+to east, from ingest at the west pins through the network at the centre to the
+output unit at the east pins. The placer is given no regions, so the plan's
+arrangement of the lanes of cells 0 and 1 towards the north row and the other
+lanes towards the south row is left to it. The 37.8 um gaps let the clock
+trunk enter from mid-south and hold the APB logic under its north pins. Soft
+blockages keep the placer out of the channel mouths except for the macro-side
+registers.
 
-The free area is 33,750 - 11,236 = 22,514 um², of which the middle band holds
-8,550 um², the four channels 8,400 um² and the two gaps 5,564 um². The
-estimated standard cells fill 30% of it.
+The free area is 35,911 - 11,236 = 24,675 um², of which the middle band holds
+9,929 um², the four channels 8,400 um² and the two gaps 6,346 um². The placed
+standard cells fill 33% of it.
 
 12.3 Pins
 ---------
 
-The west and east pins are placed along the middle band on M4 and M6, and the
-north and south pins within the gap on M5 and M7. M4 alone offers 1,187 tracks
-in the 57 um band, and M5 alone 690 tracks in the 33.12 um gap (48 nm pitch).
-The pin counts per edge and the M4 or M5 tracks per pin are given below.
+The west and east pins are placed on M4 and M6 along the middle band, from
+1 um above the south row to 1 um below the north row, which is 62.2 um. The
+north pins are placed on M5 and M7 within the 37.776 um gap. M4 alone offers
+1,295 tracks along the band, and M5 alone 787 tracks across the gap (48 nm
+pitch). The south pins are placed on M5 and M7 over the whole core width,
+where M5 offers 3,222 tracks. ``clk`` and ``rst_n`` sit at mid-south with
+``scan_en`` and the APB chain's pins beside them, and the two pins of each
+compute chain lie under that chain's twelfth of the width. The pin counts per
+edge and the tracks per pin are given below.
 
 =======  ================================================  ======  ==============
 Edge     Ports                                             Pins    Tracks per pin
 =======  ================================================  ======  ==============
-West     ``s_axis_*`` (120 + 8 + 3)                        131     9.1
-East     ``m_grid_*`` (120 + 8 + 3),                       206     5.8
+West     ``s_axis_*`` (120 + 8 + 3)                        131     9.9
+East     ``m_grid_*`` (120 + 8 + 3),                       206     6.3
          ``m_est_*`` (64 + 8 + 3)
-North    ``apb_p*`` (12 + 3 + 32 + 32 + 2),                83      8.3
+North    ``apb_p*`` (12 + 3 + 32 + 32 + 2),                83      9.5
          ``apb_clk``, ``apb_rst_n``
-South    ``clk``, ``rst_n`` (mid-south), ``scan_en``,      25      27.6
-         ``scan_in``, ``scan_out`` (11 chains)
+South    ``clk``, ``rst_n``, ``scan_en``,                  29      111
+         ``scan_in``, ``scan_out`` (13 chains)
 =======  ================================================  ======  ==============
 
 

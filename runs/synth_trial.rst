@@ -28,6 +28,7 @@ to reach a size, and no logic was added.
 
 The compute domain held about 8,500 flops at three cells in this run, which
 needs 11 chains of at most 800 flops, and the APB domain one more, so
-SCAN_CHAINS was first set to 12. The five-stage network that followed raised
-the clk flops to 9,267 (9,420 in all, placement run of flow_placement.rst),
-which needs 12 chains, so SCAN_CHAINS is now 13.
+SCAN_CHAINS was first set to 12. The RTL of the placement run (Placement runs
+of the crsic block) had 9,267 clk flops, and the RTL with the five-stage
+network synthesises to 9,622 flops in all, about 9,470 of them on clk. Both
+need 12 chains of at most 800 flops, so SCAN_CHAINS is now 13.
