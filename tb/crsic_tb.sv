@@ -1075,17 +1075,21 @@ module crsic_tb;
   // Resets
   // ---------------------------------------------------------------------------
 
+  // Background branches end in a flag, not in fork-join: Verilator's coverage
+  // build splits a joined fork from its synchronisation object and fails.
   task automatic power_up();
+    logic apb_released;
+    apb_released = 1'b0;
     fork
       begin
-        repeat (8) @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
         repeat (6) @(negedge apb_clk);
-        apb_rst_n = 1'b1;
+        apb_rst_n    = 1'b1;
+        apb_released = 1'b1;
       end
-    join
+    join_none
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    wait (apb_released);
     wait_cycles(10);
     active_cfg   = CFG_DEFAULT;
     active_known = 1'b1;
@@ -1626,6 +1630,7 @@ module crsic_tb;
     int     outcome [2];
     real    offsets [10];
     bit     completed;
+    logic   reset_pulsed;
 
     first = SUITE_RESET_FIRST;
     require_suite("RESET", SUITE_RESET_COUNT, 3);
@@ -1677,18 +1682,19 @@ module crsic_tb;
 
       // APPLY completes 3.5 apb_clk periods after this falling edge
       @(negedge apb_clk);
+      reset_pulsed = 1'b0;
       fork
-        begin
-          @(negedge apb_clk);
-          apb_access(1'b1, REG_CTRL, {30'd0, 1'b1, rec_enable(new_record)});
-        end
         begin
           #(APB_PERIOD_NS * 3.5 + offsets[i]);
           apb_rst_n = 1'b0;
           repeat (5) @(negedge apb_clk);
-          apb_rst_n = 1'b1;
+          apb_rst_n    = 1'b1;
+          reset_pulsed = 1'b1;
         end
-      join
+      join_none
+      @(negedge apb_clk);
+      apb_access(1'b1, REG_CTRL, {30'd0, 1'b1, rec_enable(new_record)});
+      wait (reset_pulsed);
       completed = apb_completed;
       wait_apb_cycles(4);
       symbols_counted = 0;
@@ -1787,6 +1793,7 @@ module crsic_tb;
     real    apply_time;
     real    beat_time;
     real    period;
+    logic   packet_queued;
 
     require_suite("APPLY", SUITE_APPLY_COUNT, 2);
     pairs = SUITE_APPLY_COUNT / 2;
@@ -1808,15 +1815,18 @@ module crsic_tb;
       // APPLY completes 2.5 apb_clk periods after this falling edge
       @(negedge apb_clk);
       seq = expect_symbol(old_record, new_record, rec_tuser(old_record), 1'b0);
+      packet_queued = 1'b0;
       fork
-        apb_access(1'b1, REG_CTRL, {30'd0, 1'b1, rec_enable(new_record)});
         begin
           #(2.5 * APB_PERIOD_NS + (real'(offsets[i]) - 2.0) * period);
           @(negedge clk);
           queue_packet(old_record, seq, rec_beats(old_record), rec_last(old_record),
                        rec_tuser(old_record), cycle);
+          packet_queued = 1'b1;
         end
-      join
+      join_none
+      apb_access(1'b1, REG_CTRL, {30'd0, 1'b1, rec_enable(new_record)});
+      wait (packet_queued);
       apply_time = apb_complete_time;
       wait_apply("racing apply");
       active_cfg = rec_cfg(new_record);
