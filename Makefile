@@ -27,8 +27,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan gpl place cts route final views image ci ci-flow check-placed check-placed-bad early \
-        check-floorplan check-floorplan-bad signoff bench clean FORCE
+.PHONY: all synth floorplan gpl place cts route final views image image-route ci ci-flow check-placed check-placed-bad early \
+        check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
+        check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad signoff bench clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -112,7 +113,9 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 
 # One session a corner: with both loaded, the fast model takes the slow
 # clock-to-output.
-views: $(STAMPS)/final.done
+views: $(STAMPS)/views.done
+
+$(STAMPS)/views.done: $(STAMPS)/final.done
 	$(ORFS) do-generate_abstract CORNERS=slow
 	$(ORFS) do-generate_abstract CORNERS=fast
 	mkdir -p $(VIEWS)
@@ -122,9 +125,14 @@ views: $(STAMPS)/final.done
 	cp $(RESULTS)/6_final.v     $(VIEWS)/crsic.v
 	cp $(RESULTS)/6_final.spef  $(VIEWS)/crsic.spef
 	cp flow/crsic_func.sdc flow/crsic_shift.sdc $(VIEWS)/
+	touch $@
 
 image: $(STAMPS)/place.done
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/crsic_place.png IMAGE_PIXELS=1200 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/image.tcl
+
+image-route: $(STAMPS)/final.done
+	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/crsic_route.png IMAGE_PIXELS=320 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/image.tcl
 
 # -----------------------------------------------------------------------------
@@ -160,12 +168,67 @@ early: $(STAMPS)/gpl.done
 ci-flow: check-placed check-placed-bad early check-floorplan check-floorplan-bad
 
 bench:
-	signoff run signoff/crsic.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/crsic.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 ci: bench ci-flow
 
-signoff: $(STAMPS)/final.done
-	signoff run signoff/crsic.toml --out build/signoff/crsic
+# -----------------------------------------------------------------------------
+# Project checks on the final netlist and database
+# -----------------------------------------------------------------------------
+
+FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_ODB     = $(RESULTS)/6_final.odb
+CHECK_LOGS    = $(BUILD)/checks
+
+checks: check-xcheck check-xcheck-bad check-gating check-gating-bad check-vt-mix check-vt-mix-bad \
+        check-scan-shift check-scan-shift-bad
+
+check-xcheck:
+	@mkdir -p $(CHECK_LOGS)
+	XCHECK_BUILD=$(CURDIR)/$(CHECK_LOGS)/xcheck checks/xcheck/run.sh 2>&1 | tee $(CHECK_LOGS)/xcheck.log
+
+check-xcheck-bad:
+	@mkdir -p $(CHECK_LOGS)
+	XCHECK_BUILD=$(CURDIR)/$(CHECK_LOGS)/xcheck checks/xcheck/run.sh --bad 2>&1 | tee $(CHECK_LOGS)/xcheck_bad.log
+
+check-gating: $(STAMPS)/final.done
+	@mkdir -p $(CHECK_LOGS)
+	python3 checks/gating.py $(FINAL_NETLIST) 2>&1 | tee $(CHECK_LOGS)/gating.log
+
+# A bad companion passes only on the check's own verdict, never on a crash.
+check-gating-bad:
+	@mkdir -p $(CHECK_LOGS)
+	! python3 checks/gating.py tests/cases/checks_gating_bad.v > $(CHECK_LOGS)/gating_bad.log 2>&1
+	grep "^gating: FAIL share" $(CHECK_LOGS)/gating_bad.log
+
+check-vt-mix: $(STAMPS)/final.done
+	@mkdir -p $(CHECK_LOGS)
+	python3 checks/vt_mix.py $(FINAL_NETLIST) 2>&1 | tee $(CHECK_LOGS)/vt_mix.log
+
+check-vt-mix-bad:
+	@mkdir -p $(CHECK_LOGS)
+	! python3 checks/vt_mix.py tests/cases/checks_vt_mix_bad.v > $(CHECK_LOGS)/vt_mix_bad.log 2>&1
+	grep "^vt_mix: FAIL share" $(CHECK_LOGS)/vt_mix_bad.log
+
+check-scan-shift: $(STAMPS)/final.done
+	@mkdir -p $(CHECK_LOGS)
+	python3 checks/scan_shift/scan_shift.py $(FINAL_ODB) 2>&1 | tee $(CHECK_LOGS)/scan_shift.log
+
+check-scan-shift-bad: $(STAMPS)/final.done
+	@mkdir -p $(CHECK_LOGS)
+	python3 checks/scan_shift/scan_shift.py --bad $(FINAL_ODB) 2>&1 | tee $(CHECK_LOGS)/scan_shift_bad.log
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The project checks run after the sign-off command whatever its verdict,
+# and the target fails if either does.
+signoff: $(STAMPS)/final.done $(STAMPS)/views.done
+	status=0; \
+	signoff run signoff/crsic.toml --out build/signoff/crsic || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/orfs $(STAMPS)

@@ -1,0 +1,26 @@
+Runs of the crsic block
+=======================
+
+Each row is one run that decided something, failed ones too. Slack is in ps
+at SS in the func mode for setup and at FF for hold, as the flow's own timer
+read it on that stage's database (the sign-off figures are in the record of
+the sign-off run). Overflow is the global router's total, DRC the detailed
+router's marker count. Area is the standard-cell area in um2 without the
+macros (11,236 um2). The record names the run record that describes it.
+
+==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
+No  Run                                  Stage reached   WNS      TNS       Hold     Overflow  DRC    Area    Record
+==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
+1   Trial synthesis, four cells          synthesis       \-       \-        \-       \-        \-     8,743   synth_trial.rst
+2   Trial synthesis, three cells         synthesis       \-       \-        \-       \-        \-     7,164   synth_trial.rst
+3   Four cells, global placement         global place    -193     -35,328   -8.5     \-        \-     \-      flow_placement.rst
+4   Three cells, exceptions lost         placement       -1,885   -298,632  \-       \-        \-     \-      flow_placement.rst
+5   Three cells, placed                  placement       -4.5     -21.5     -6.6     \-        \-     8,243   flow_placement.rst
+6   Three cells, scan flops resizable    placement       -4.6     -5.2      \-       \-        \-     \-      flow_placement.rst
+7   Three cells, clock tree              clock tree      -27.6    -80.4     -41.1    \-        \-     \-      flow_placement.rst
+8   Three cells, global route repair     global route    -24.4    -62       \-       0         \-     \-      flow_placement.rst
+==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
+
+Rows 3 to 8 ran on working copies of the RTL that preceded commit 45057f8:
+rows 5 to 8 on three cells with 13 scan chains given on the command line,
+before the cancellation network took its fifth stage.
