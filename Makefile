@@ -18,8 +18,9 @@ export VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
-# add DFFHQx4, which has no scan twin.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# add DFFHQx4, which has no scan twin. ORFS runs its goals one at a time even
+# when this make runs with -j, since each goal reads the previous one's result.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) \
   NUM_CORES=$(THREADS) \
