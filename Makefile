@@ -30,7 +30,8 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 
 .PHONY: all synth floorplan gpl place cts route final views image image-route ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
-        check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad signoff bench clean FORCE
+        check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
+        signoff bench clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -182,7 +183,7 @@ FINAL_ODB     = $(RESULTS)/6_final.odb
 CHECK_LOGS    = $(BUILD)/checks
 
 checks: check-xcheck check-xcheck-bad check-gating check-gating-bad check-vt-mix check-vt-mix-bad \
-        check-scan-shift check-scan-shift-bad
+        check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad
 
 check-xcheck:
 	@mkdir -p $(CHECK_LOGS)
@@ -218,6 +219,17 @@ check-scan-shift: $(STAMPS)/final.done
 check-scan-shift-bad: $(STAMPS)/final.done
 	@mkdir -p $(CHECK_LOGS)
 	python3 checks/scan_shift/scan_shift.py --bad $(FINAL_ODB) 2>&1 | tee $(CHECK_LOGS)/scan_shift_bad.log
+
+check-idle-power: $(STAMPS)/final.done
+	@mkdir -p $(CHECK_LOGS)
+	python3 checks/idle_power/idle_power.py $(FINAL_NETLIST) --spef $(RESULTS)/6_final.spef 2>&1 | tee $(CHECK_LOGS)/idle_power.log
+
+# The swapped windows measure the idle stretch as full load, and the check
+# must fail on its own ratio, never on a crash.
+check-idle-power-bad: $(STAMPS)/final.done
+	@mkdir -p $(CHECK_LOGS)
+	! python3 checks/idle_power/idle_power.py $(FINAL_NETLIST) --swap-windows > $(CHECK_LOGS)/idle_power_bad.log 2>&1
+	grep "^idle_power: FAIL ratio" $(CHECK_LOGS)/idle_power_bad.log
 
 # -----------------------------------------------------------------------------
 # Sign-off

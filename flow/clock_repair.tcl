@@ -22,6 +22,15 @@ unset_dont_use [get_lib_cells */SDFH*]
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# The first flop of a chain can be clocked 100 ps after the mean arrival that
+# its scan_in budget counts from, and buffers alone left 41 ps of hold there.
+# The platform bars the HB delay cells with the weak drives, so they are
+# freed for a second hold pass only.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*]
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -19,8 +19,14 @@ No  Run                                  Stage reached   WNS      TNS       Hold
 6   Three cells, scan flops resizable    placement       -4.6     -5.2      \-       \-        \-     \-      flow_placement.rst
 7   Three cells, clock tree              clock tree      -27.6    -80.4     -41.1    \-        \-     \-      flow_placement.rst
 8   Three cells, global route repair     global route    -24.4    -62       \-       0         \-     \-      flow_placement.rst
+9   Commit f9702b0, placement            placement       +0.3     0         \-       \-        \-     \-      flow_route.rst
+10  Commit f9702b0, clock tree           clock tree      -4.1     -8.9      +9.9     \-        \-     \-      flow_route.rst
+11  Commit f9702b0, global route         global route    -9.8     -24.6     +10.0    0         \-     \-      flow_route.rst
+12  Commit f9702b0, detailed route       detailed route  \-       \-        \-       0         4,271  \-      flow_route.rst
 ==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
 
-Rows 3 to 8 ran on working copies of the RTL that preceded commit 45057f8:
+Row 12 is the second pass of the detailed router, which was still running
+when the table was written (DRC is the router's marker count after that
+pass). Rows 3 to 8 ran on working copies of the RTL that preceded commit 45057f8:
 rows 5 to 8 on three cells with 13 scan chains given on the command line,
 before the cancellation network took its fifth stage.

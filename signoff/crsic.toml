@@ -2,8 +2,11 @@
 # crsic.toml  Sign-off configuration of the crsic block
 # ==============================================================================
 
-include = "signoff/crsic.limits.toml"
-design  = "design.json"
+include  = "signoff/crsic.limits.toml"
+design   = "design.json"
+
+# At 54,000 cells and eight SRAMs the default time-outs are too short.
+patience = 3
 
 [files]
 synth = "build/flow/orfs/results/asap7/crsic/base/1_2_yosys.v"
