@@ -25,8 +25,7 @@ No  Run                                  Stage reached   WNS      TNS       Hold
 12  Commit f9702b0, detailed route       detailed route  \-       \-        \-       0         4,271  \-      flow_route.rst
 ==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
 
-Row 12 is the second pass of the detailed router, which was still running
-when the table was written (DRC is the router's marker count after that
-pass). Rows 3 to 8 ran on working copies of the RTL that preceded commit 45057f8:
+Row 12 is the detailed router at 90% of its second pass, where the run was
+stopped (DRC is the router's marker count at that point). Rows 3 to 8 ran on working copies of the RTL that preceded commit 45057f8:
 rows 5 to 8 on three cells with 13 scan chains given on the command line,
 before the cancellation network took its fifth stage.

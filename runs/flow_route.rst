@@ -94,6 +94,10 @@ at 04:48, with 24 GB in use::
     Completing 80% with 4271 violations.
     Completing 90% with 4271 violations.
 
+The run was stopped at that point, before the second pass ended, because the
+shell that had started it exited and took its jobs with it. Detailed routing
+was started again from 5_1_grt.odb with the same settings.
+
 6. Not run or not checked
 -------------------------
 

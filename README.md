@@ -19,8 +19,8 @@ are open. The table below gives each target of the specification against the
 best measured result and the run that gave it. Figures that rest on the
 typical-only SRAM model are estimates. The bench, coverage and mutant figures
 come from commit 55a6d80 and the layout figures from the run on commit f9702b0;
-both have the RTL of this commit. The routed run was still in detailed routing
-when these figures were taken.
+both have the RTL of this commit. The routed run had not finished detailed
+routing when these figures were taken.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,8 +49,9 @@ simulation (`checks/xcheck/run.sh`), the clock-gating and Vt-mix checks, the
 constraints for both modes, and the flow through placement with setup within
 5 ps.
 
-Open: detailed routing (running, 4,271 router markers after its second
-pass), GDS and the hand-off views; the complete sign-off run in both modes at
+Open: detailed routing (the first run was stopped in its second pass at
+4,271 router markers and was started again from the global-route database),
+GDS and the hand-off views; the complete sign-off run in both modes at
 every corner; setup on scan_en into the clock-gate test enables (-9.8 ps at
 global route); the SRAM clock branch 50 ps ahead of the registers, which the
 tree builder did not give; IR drop; the idle-power ratio with the clock tree
