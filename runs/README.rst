@@ -23,9 +23,12 @@ No  Run                                  Stage reached   WNS      TNS       Hold
 10  Commit f9702b0, clock tree           clock tree      -4.1     -8.9      +9.9     \-        \-     \-      flow_route.rst
 11  Commit f9702b0, global route         global route    -9.8     -24.6     +10.0    0         \-     \-      flow_route.rst
 12  Commit f9702b0, detailed route       detailed route  \-       \-        \-       0         4,271  \-      flow_route.rst
+13  Commit f9702b0, detailed route, 2    detailed route  \-       \-        \-       0         1,209  \-      flow_route.rst
 ==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
 
 Row 12 is the detailed router at 90% of its second pass, where the run was
-stopped (DRC is the router's marker count at that point). Rows 3 to 8 ran on working copies of the RTL that preceded commit 45057f8:
+stopped (DRC is the router's marker count at that point). Row 13 is the same
+stage started again from the global-route database, after its third pass,
+still running when the table was last written. Rows 3 to 8 ran on working copies of the RTL that preceded commit 45057f8:
 rows 5 to 8 on three cells with 13 scan chains given on the command line,
 before the cancellation network took its fifth stage.

@@ -96,7 +96,20 @@ at 04:48, with 24 GB in use::
 
 The run was stopped at that point, before the second pass ended, because the
 shell that had started it exited and took its jobs with it. Detailed routing
-was started again from 5_1_grt.odb with the same settings.
+was started again from 5_1_grt.odb with the same settings. The second run followed
+the same course and went on past the point where the first one stopped, as
+the router's lines show::
+
+    [INFO DRT-0199]   Number of violations = 15883.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1851.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 1209.
+    [INFO DRT-0195] Start 3rd optimization iteration.
+
+Each pass took 10 to 30 minutes on 12 threads. The router was still in its
+fourth pass when this record was last written, so its final marker count is
+not known.
 
 6. Not run or not checked
 -------------------------
