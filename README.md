@@ -89,7 +89,7 @@ which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it; about 34 minutes on a loaded machine): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
+| `make ci` | the test command (`.ci/run` calls it; 23 to 34 minutes on this machine with a routing run beside it): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
 | `make place`, `make route`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes) |
 | `make views` | hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in build/views |
 | `make signoff` | every result from a clean checkout to GDS, the full sign-off run and the project's own checks |
