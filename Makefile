@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan gpl place cts route final views image image-route ci ci-flow check-placed check-placed-bad early \
+.PHONY: all synth floorplan gpl place cts route final views image image-route clock-report clock-report-bad ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
         check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
         signoff bench clean FORCE
@@ -44,7 +44,7 @@ INPUTS_floorplan = $(STAMPS)/synth.hash flow/crsic_func.sdc flow/floorplan.tcl f
                    flow/scan_swap.tcl flow/pdn.tcl
 INPUTS_gpl       = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
 INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
-INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl
+INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/sram_clock.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl
 INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
 
@@ -114,12 +114,18 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 # -----------------------------------------------------------------------------
 
 # One session a corner: with both loaded, the fast model takes the slow
-# clock-to-output.
+# clock-to-output. The timing models are written from the final SDC without
+# its set_driving_cell lines, since write_timing_model counts the driver of
+# the clock port into every arc; the integrator's SDC gives the drivers.
 views: $(STAMPS)/views.done
 
 $(STAMPS)/views.done: $(STAMPS)/final.done
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	grep -v '^ *set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	! grep -q set_driving_cell $(RESULTS)/6_views.sdc
+	ln -sf 6_final.odb  $(RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(RESULTS)/6_views.spef
+	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
+	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds   $(VIEWS)/crsic.gds
 	cp $(RESULTS)/crsic.lef     $(VIEWS)/crsic.lef
@@ -136,6 +142,33 @@ image: $(STAMPS)/place.done
 image-route: $(STAMPS)/final.done
 	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/crsic_route.png IMAGE_PIXELS=320 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/image.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree report
+# -----------------------------------------------------------------------------
+
+# Insertion delay and skew per branch, at SS and FF, on the routed database
+# with its extracted parasitics. The bad companion reads the placed
+# database, which has no tree, and the report must refuse it.
+CLOCK_LIBS_SS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_*.lib*)) \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+CLOCK_LIBS_FF = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_FF_*.lib*)) \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+clock-report: $(STAMPS)/final.done
+	@mkdir -p $(CHECK_LOGS)
+	CLOCK_LIBS="$(CLOCK_LIBS_SS)" CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SDC=flow/crsic_func.sdc \
+	  CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_CORNER=SS \
+	  $(OPENROAD) -exit flow/clock_report.tcl 2>&1 | tee $(CHECK_LOGS)/clock_report_ss.log
+	CLOCK_LIBS="$(CLOCK_LIBS_FF)" CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SDC=flow/crsic_func.sdc \
+	  CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_CORNER=FF \
+	  $(OPENROAD) -exit flow/clock_report.tcl 2>&1 | tee $(CHECK_LOGS)/clock_report_ff.log
+
+clock-report-bad: $(STAMPS)/place.done
+	@mkdir -p $(CHECK_LOGS)
+	! CLOCK_LIBS="$(CLOCK_LIBS_SS)" CLOCK_ODB=$(RESULTS)/3_place.odb CLOCK_SDC=flow/crsic_func.sdc \
+	  CLOCK_SPEF= CLOCK_CORNER=SS $(OPENROAD) -exit flow/clock_report.tcl > $(CHECK_LOGS)/clock_report_bad.log 2>&1
+	grep "^FAIL  no tree buffer" $(CHECK_LOGS)/clock_report_bad.log
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -182,7 +215,7 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_ODB     = $(RESULTS)/6_final.odb
 CHECK_LOGS    = $(BUILD)/checks
 
-checks: check-xcheck check-xcheck-bad check-gating check-gating-bad check-vt-mix check-vt-mix-bad \
+checks: clock-report clock-report-bad check-xcheck check-xcheck-bad check-gating check-gating-bad check-vt-mix check-vt-mix-bad \
         check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad
 
 check-xcheck:

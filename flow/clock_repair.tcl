@@ -12,6 +12,23 @@ set ::clock_tree_built 1
 read_sdc $::env(CRSIC_SDC)
 
 # -----------------------------------------------------------------------------
+# SRAM clock branch
+# -----------------------------------------------------------------------------
+
+# Each SRAM's gate is moved up the tree so that the macro is clocked ahead
+# of the registers (sram_clock.tcl), and the port budgets are read again on
+# the changed tree.
+# SRAM_CLOCK_LEAD_PS = 0 leaves the gates where the tree builder put them.
+if {![info exists ::env(SRAM_CLOCK_LEAD_PS)] || $::env(SRAM_CLOCK_LEAD_PS) != 0} {
+  source [file join [file dirname $::env(CRSIC_SDC)] sram_clock.tcl]
+  estimate_parasitics -placement
+  ::sram_clock::build
+  estimate_parasitics -placement
+  read_sdc $::env(CRSIC_SDC)
+  ::sram_clock::report
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
@@ -36,6 +53,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
+if {[namespace exists ::sram_clock]} { ::sram_clock::report }
 report_worst_slack -max
 report_worst_slack -min
 report_tns
