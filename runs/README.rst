@@ -24,9 +24,12 @@ No  Run                                  Stage reached   WNS      TNS       Hold
 11  Commit f9702b0, global route         global route    -9.8     -24.6     +10.0    0         \-     \-      flow_route.rst
 12  Commit f9702b0, detailed route       detailed route  \-       \-        \-       0         4,271  \-      flow_route.rst
 13  Commit f9702b0, detailed route, 2    detailed route  \-       \-        \-       0         1,209  \-      flow_route.rst
+14  Commit 4511be0, clock tree           clock tree      -4.0     \-       +9.9     \-        \-     \-      flow_route.rst
+15  Commit 4511be0, detailed route       detailed route  \-       \-        \-       0         0      \-      flow_route.rst
 ==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
 
-Row 12 is the detailed router at 90% of its second pass, where the run was
+Rows 14 and 15 are the second run of the RTL of commit f9702b0, with the
+SRAM clock branch of the flow of commit 4511be0. Row 12 is the detailed router at 90% of its second pass, where the run was
 stopped (DRC is the router's marker count at that point). Row 13 is the same
 stage started again from the global-route database, after its third pass,
 still running when the table was last written. Rows 3 to 8 ran on working copies of the RTL that preceded commit 45057f8:

@@ -124,3 +124,42 @@ global route) was not fixed. The head of chain 4 sits on a flop clocked 90 ps
 after the port reference, which is more than 5% of the func period (47 ps).
 Whether the sign-off clock check counts that flop as a port register in func
 mode was not checked. The SRAM early clock branch is still not built.
+
+7. Second run, with the SRAM clock branch
+-----------------------------------------
+
+The block was built again on the same RTL with the flow of commit 4511be0,
+which hangs each SRAM clock gate, made x4, on the free-clock net nearest to a
+50 ps lead. Placement gave the same +0.3 ps. After the tree, setup was
+-4.0 ps and hold +9.9 ps with 7,298 hold buffers, against 7,792 without the
+branch. The clock report on the tree database at SS (placement estimate) read
+the macro clocks 23 to 58 ps ahead of the mean register arrival (448 ps):
+
+==========  ===========
+SRAM        Lead (ps)
+==========  ===========
+ea0         31.4
+ea1         57.8
+eb0         23.7
+eb1         47.6
+fs0         25.7
+fs1         47.4
+g0          54.9
+g1          23.3
+==========  ===========
+
+The same report read the registers from 417 to 594 ps: the free registers,
+which the tree builder had delayed behind a chain of 13 single-load buffers
+from the port, arrived from 514 to 594 ps. Global-route repair added 199
+hold buffers. Detailed routing ended after 33.5 minutes on 12 threads with
+no violation, its optimisation passes leaving 1,907, 1,235, 60, 5, 5 and 0
+markers, with 27 GB at the peak. Antenna checking found no net or pin
+violation. The final stage, the GDS and the views were written. The
+sign-off run started on that result was stopped, with the machine, after
+its LVS check had passed; no other sign-off figure of this run was read,
+and its results were not kept. The global-route slack of this run was not
+recorded.
+
+The spread of the free registers, 66 to 146 ps behind the mean, is more than
+the 47 ps that sign-off allows a port register, and scan_en reaches every
+scan flop. This decided the branch balancing of the next run.
