@@ -44,7 +44,7 @@ INPUTS_floorplan = $(STAMPS)/synth.hash flow/crsic_func.sdc flow/floorplan.tcl f
                    flow/scan_swap.tcl flow/pdn.tcl
 INPUTS_gpl       = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
 INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
-INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/sram_clock.tcl
+INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl
 INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
 

@@ -12,21 +12,18 @@ set ::clock_tree_built 1
 read_sdc $::env(CRSIC_SDC)
 
 # -----------------------------------------------------------------------------
-# SRAM clock branch
+# Branch balance and the SRAM clock branch
 # -----------------------------------------------------------------------------
 
-# Each SRAM's gate is moved up the tree so that the macro is clocked ahead
-# of the registers (sram_clock.tcl), and the port budgets are read again on
-# the changed tree.
-# SRAM_CLOCK_LEAD_PS = 0 leaves the gates where the tree builder put them.
-if {![info exists ::env(SRAM_CLOCK_LEAD_PS)] || $::env(SRAM_CLOCK_LEAD_PS) != 0} {
-  source [file join [file dirname $::env(CRSIC_SDC)] sram_clock.tcl]
-  estimate_parasitics -placement
-  ::sram_clock::build
-  estimate_parasitics -placement
-  read_sdc $::env(CRSIC_SDC)
-  ::sram_clock::report
-}
+# The clock gates and free registers are moved to the free-clock nets that
+# bring each branch to the largest one, and each SRAM gate to the net that
+# clocks its macro a lead ahead (clock_balance.tcl). The port budgets are
+# read again on the changed tree.
+source [file join [file dirname $::env(CRSIC_SDC)] clock_balance.tcl]
+estimate_parasitics -placement
+::clock_balance::run
+estimate_parasitics -placement
+read_sdc $::env(CRSIC_SDC)
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -53,7 +50,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
-if {[namespace exists ::sram_clock]} { ::sram_clock::report }
+::clock_balance::report repaired
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -94,8 +94,15 @@ if {[dict size $latencies] == 0} {
 # branch -> list of {arrival sink-kind}
 array set sinks {}
 set deepest 0
+set macro_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_names [$inst getName] }
+}
+
+# Macros are counted with their branch below, not as registers.
 dict for {clock pins} $latencies {
   dict for {pin corners} $pins {
+    if {[get_full_name [$pin instance]] in $macro_names} continue
     set values [dict values $corners]
     if {[llength $values] == 0} {
       fail "[get_full_name $pin] has no arrival of $clock"
