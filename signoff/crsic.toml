@@ -49,8 +49,8 @@ reason = "CORE_RESET and BUSY cross as levels through crsic_sync"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["shadow_cfg"]
-reason = "the shadow is held from the APPLY write until the acknowledge; staging loads on the synchronised request"
+from   = ["shadow_cfg", "u_apb_regs.enable"]
+reason = "the shadow, ENABLE included, is held from the APPLY write until the acknowledge; staging loads on the synchronised request"
 
 [[crossing]]
 scheme = "reset"
@@ -59,15 +59,26 @@ modes  = ["func"]
 reason = "asynchronous reset inputs, assertion and release through crsic_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "apb_rst_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronisers take SI, so the reset inputs reach no register"
-
-[[crossing]]
 scheme = "static"
 from   = ["scan_en"]
 reason = "scan_en is held in capture and in shift, and changes only between them"
+
+# ------------------------------------------------------------------------------
+# Reserved register bits
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]",
+          "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register has a field above bit 24, and reserved bits read 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+          "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 15:11 or 31:25, and reserved bits are ignored on write"
 
 # ------------------------------------------------------------------------------
 # Scan
