@@ -19,7 +19,7 @@ sys.dont_write_bytecode = True
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 
-from netlist import ROOT, NetlistError, default_lefs, macro_model, read_lefs, read_verilog
+from netlist import BUFFER, INVERTER, ROOT, NetlistError, default_lefs, macro_model, read_lefs, read_verilog
 
 RESULTS = os.path.join(ROOT, "build", "flow", "orfs", "results", "asap7", "crsic", "base")
 BUILD   = os.path.join(ROOT, "build", "idle_power")
@@ -178,6 +178,52 @@ def cell_wrappers(masters_used, masters, models):
     return "\n".join(lines)
 
 
+# Verilator 5.046 stops in V3Localize ("AstVarRef not under function") on
+# the netlists with a clock tree, and crashes with -fno-localize. The load
+# cells of the tree (clkload*), buffers and inverters whose outputs connect
+# to nothing, set it off. Each buffer or inverter with its output open is
+# therefore simulated as an empty module with its input only. No net loses
+# its driver, the cell's scope still carries the input pin into the VCD,
+# and report_power takes the open output's activity from the input.
+def open_cells(module, masters):
+    found = []
+    for instance in module.instances:
+        if not (BUFFER.match(instance.master) or INVERTER.match(instance.master)):
+            continue
+        outputs = [pin for pin, direction in masters[instance.master].directions.items() if direction == "OUTPUT"]
+        if outputs and not any(instance.pins.get(pin) for pin in outputs):
+            found.append(instance)
+    return found
+
+
+def open_wrappers(open_masters, masters):
+    lines = []
+    for name in sorted(open_masters):
+        inputs = sorted(pin for pin, direction in masters[name].directions.items() if direction == "INPUT")
+        lines.append(f"module sim_open_{name} ({', '.join(inputs)});")
+        lines += [f"  input {pin};" for pin in inputs]
+        lines += ["endmodule", ""]
+    return "\n".join(lines)
+
+
+def renamed_open_cells(text, instances):
+    names = {instance.name for instance in instances}
+    pattern = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(?=\s*\()", re.MULTILINE)
+    count = 0
+
+    def rename(match):
+        nonlocal count
+        if match.group(4).lstrip("\\") not in names:
+            return match.group(0)
+        count += 1
+        return f"{match.group(1)}sim_open_{match.group(2)}{match.group(3)}{match.group(4)}"
+
+    renamed = pattern.sub(rename, text)
+    if count != len(names):
+        raise CheckFailure(f"renamed {count} cells with open outputs of {len(names)}")
+    return renamed
+
+
 def renamed_netlist(text, cell_count, masters_used):
     pattern = re.compile(r"^(\s*)(" + "|".join(re.escape(name) for name in sorted(masters_used)) + r")(\s)",
                          re.MULTILINE)
@@ -236,19 +282,25 @@ def build_simulation(netlist, work):
     if unknown:
         raise CheckFailure(f"cells without a LEF master: {', '.join(unknown[:5])}")
     blocks = [instance for instance in module.instances if masters[instance.master].block]
-    masters_used = {instance.master for instance in module.instances if not masters[instance.master].block}
-    cells = [instance for instance in module.instances if instance.master in masters_used]
+    opened = open_cells(module, masters)
+    open_names = {instance.name for instance in opened}
+    masters_used = {instance.master for instance in module.instances
+                    if not masters[instance.master].block and instance.name not in open_names}
+    cells = [instance for instance in module.instances
+             if instance.master in masters_used and instance.name not in open_names]
     logic_cells = [instance for instance in cells if not masters[instance.master].physical]
-    say(f"read {netlist}, {len(module.instances)} instances, {len(logic_cells)} logic cells, "
+    say(f"read {netlist}, {len(module.instances)} instances, {len(logic_cells) + len(opened)} logic cells, "
         f"{len(blocks)} macros ({', '.join(sorted({block.master for block in blocks}))})")
+    say(f"{len(opened)} buffers and inverters with the output open simulated by their input only")
 
     model_files, models = kit_models()
     with open(netlist) as handle:
         text = handle.read()
     with open(os.path.join(work, "netlist_sim.v"), "w") as handle:
-        handle.write(traced_names(renamed_netlist(text, len(cells), masters_used)))
+        handle.write(traced_names(renamed_netlist(renamed_open_cells(text, opened), len(cells), masters_used)))
     with open(os.path.join(work, "cells_sim.v"), "w") as handle:
-        handle.write(cell_wrappers(masters_used, masters, models))
+        handle.write(cell_wrappers(masters_used, masters, models) + "\n"
+                     + open_wrappers({instance.master for instance in opened}, masters))
     source, first, last = plain_macro_model(os.path.join(work, "fakeram_256x128.v"))
     say(f"macro model {source}, lines {first} to {last} (specify block) dropped, writes not ORed")
 
