@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan gpl place cts route final views image image-route clock-report clock-report-bad ci ci-flow check-placed check-placed-bad early \
+.PHONY: all synth floorplan gpl place cts route eco final views image image-route clock-report clock-report-bad ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
         check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
         signoff bench clean FORCE
@@ -46,7 +46,8 @@ INPUTS_gpl       = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
 INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
 INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl
-INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
+INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/crsic_func.sdc
+INPUTS_final     = $(STAMPS)/eco.hash flow/final.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(STAMPS)
@@ -58,7 +59,8 @@ $(STAMPS)/gpl.hash:       $(STAMPS)/floorplan.hash
 $(STAMPS)/place.hash:     $(STAMPS)/gpl.hash
 $(STAMPS)/cts.hash:       $(STAMPS)/place.hash
 $(STAMPS)/route.hash:     $(STAMPS)/cts.hash
-$(STAMPS)/final.hash:     $(STAMPS)/route.hash
+$(STAMPS)/eco.hash:       $(STAMPS)/route.hash
+$(STAMPS)/final.hash:     $(STAMPS)/eco.hash
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -70,6 +72,7 @@ gpl:       $(STAMPS)/gpl.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -105,7 +108,23 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+# The ECO reads the router's result and writes the database that the final
+# stage takes, so a rerun starts from the same routed block.
+ECO_LIBS   = $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib, \
+               $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
+             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+ECO_FILL   = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+               $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef \
+	  ECO_LIBS_TYPICAL="$(call ECO_LIBS,TT)" ECO_LIBS_SLOW="$(call ECO_LIBS,SS)" ECO_LIBS_FAST="$(call ECO_LIBS,FF)" \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FILL_CELLS="$(ECO_FILL)" \
+	  CRSIC_SDC=$(CURDIR)/flow/crsic_func.sdc \
+	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/crsic/base/5_4_eco.log
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
@@ -269,10 +288,13 @@ check-idle-power-bad: $(STAMPS)/final.done
 # -----------------------------------------------------------------------------
 
 # The project checks run after the sign-off command whatever its verdict,
-# and the target fails if either does.
+# and the target fails if either does. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: $(STAMPS)/final.done $(STAMPS)/views.done
 	status=0; \
-	signoff run signoff/crsic.toml --out build/signoff/crsic || status=1; \
+	signoff run signoff/crsic.toml --out build/signoff/crsic $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

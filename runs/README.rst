@@ -26,9 +26,15 @@ No  Run                                  Stage reached   WNS      TNS       Hold
 13  Commit f9702b0, detailed route, 2    detailed route  \-       \-        \-       0         1,209  \-      flow_route.rst
 14  Commit 4511be0, clock tree           clock tree      -4.0     \-       +9.9     \-        \-     \-      flow_route.rst
 15  Commit 4511be0, detailed route       detailed route  \-       \-        \-       0         0      \-      flow_route.rst
+16  Commit f752a66, placement            placement       +0.3     0         \-       \-        \-     \-      flow_balance.rst
+17  Commit f752a66, clock tree           clock tree      +3.7     0         +9.8     \-        \-     \-      flow_balance.rst
+18  Commit f752a66, global route         global route    +2.8     0         +10.0    0         \-     \-      flow_balance.rst
+19  Commit f752a66, detailed route       detailed route  \-       \-        \-       0         0      \-      flow_balance.rst
+20  Commit f752a66, first sign-off       sign-off        +17.3    0         -3.1     \-        0      9,265   signoff.rst
 ==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
 
-Rows 14 and 15 are the second run of the RTL of commit f9702b0, with the
+Row 20 gives the sign-off command's own figures, with DRC as its deck's
+violation count. Rows 14 and 15 are the second run of the RTL of commit f9702b0, with the
 SRAM clock branch of the flow of commit 4511be0. Row 12 is the detailed router at 90% of its second pass, where the run was
 stopped (DRC is the router's marker count at that point). Row 13 is the same
 stage started again from the global-route database, after its third pass,

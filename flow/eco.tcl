@@ -1,0 +1,325 @@
+# =============================================================================
+# eco.tcl  Last fixes on the routed block
+# =============================================================================
+
+# The fixes are chosen on the extracted routed block. Only new and moved
+# cells are legalised, and the block is then routed again from its global
+# routes: an incremental detailed route of the changed nets alone went from
+# 0 to over a million markers in its first pass. Hold is repaired in a
+# second round, on the block extracted after the clock edits.
+
+set clock_slew_ps  50.0
+set skew_window_ps 44.0
+# The extracted block read hold 3.5 ps worse than sign-off on the SRAM inputs.
+set hold_margin_ps 5.0
+set cluster_um     20.0
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+define_corners typical slow fast
+foreach corner {typical slow fast} {
+  foreach lib $::env(ECO_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_IN)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(CRSIC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* HB*}]
+source [file join [file dirname [info script]] route.tcl]
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set spef  $::env(ECO_SPEF)
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+define_process_corner -ext_model_index 0 X
+
+proc extract {} {
+  global spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+# Clock-pin slew of the registers at the worst corner, in ps. Sign-off judges
+# it at the typical corner, where it is a few percent lower.
+proc clock_slews {} {
+  set slews {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    lappend slews [list $pin [get_property $pin slew_max]]
+  }
+  return $slews
+}
+
+proc figures {label} {
+  global clock_slew_ps skew_window_ps
+  set worst_slew 0.0
+  set slow_pins 0
+  foreach item [clock_slews] {
+    set slew [lindex $item 1]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew > 60.0} { incr slow_pins }
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  set outside 0
+  set spread {}
+  dict for {corner mean} $means {
+    set low 1e9
+    set high -1e9
+    dict for {pin corners} $pins {
+      if {![dict exists $corners $corner]} continue
+      set offset [expr {[sta::time_sta_ui [dict get $corners $corner]] - [sta::time_sta_ui $mean]}]
+      set low  [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
+      if {abs($offset) > 47.05} { incr outside }
+    }
+    lappend spread [format "%s %+.1f/%+.1f" $corner $low $high]
+  }
+  puts [format "eco %-8s setup %+.1f ps  hold %+.1f ps  clock slew %.1f ps (%d pins over 60)  registers off the mean: %s  (%d over 47.05)" \
+          $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+          $worst_slew $slow_pins [join $spread ", "] $outside]
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+proc snapshot {} {
+  global block
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Only new and moved cells are legalised, so the routed rest stays put.
+proc legalise {movable} {
+  global block
+  set free [dict create]
+  foreach name $movable {
+    [$block findInst $name] setPlacementStatus PLACED
+    dict set free $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+}
+
+# insert_buffer numbers the names that it is given, so new cells are found
+# against the snapshot.
+proc new_cells {before movable} {
+  global block
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend movable [$inst getName] }
+  }
+  return $movable
+}
+
+proc reroute {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "eco: wires of $count nets removed"
+  detailed_route -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# -----------------------------------------------------------------------------
+# Port buffers, clock-pin slew, late padded registers
+# -----------------------------------------------------------------------------
+
+extract
+figures routed
+
+# Every edit is chosen on the extracted routed block, before the first edit.
+set slow [dict create]
+foreach item [clock_slews] {
+  lassign $item pin slew
+  if {$slew <= $clock_slew_ps} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend slow [[$iterm getNet] getName] [list $iterm $pin]
+}
+set late_pins {}
+lassign [::clock_arrival::measure clk] name pins means
+dict for {pin corners} $pins {
+  dict for {corner time} $corners {
+    if {[sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]] > $skew_window_ps} {
+      lappend late_pins [sta::sta_to_db_pin $pin]
+      break
+    }
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+set before [snapshot]
+set movable {}
+
+# Scan stitching reconnected some chain ends after the ports were buffered,
+# so those outputs are driven straight from a flop.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set name [$bterm getName]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins [get_ports $name] \
+    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name port_buffer_$port_buffers
+  incr port_buffers
+}
+puts "eco: $port_buffers output ports buffered"
+
+# Some leaf buffers were legalised far from their registers, and the branch
+# balancing hung a few registers on nets up to 80 um away. A driver whose
+# slow sinks lie together is moved to them, and any other group of slow
+# sinks gets a buffer of its own.
+set moved 0
+set added 0
+dict for {name items} $slow {
+  set net [$block findNet $name]
+  set driver [[driver_of $net] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 2 * $cluster_um && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    lappend movable [$driver getName]
+    incr moved
+    continue
+  }
+  set left $items
+  while {[llength $left] > 0} {
+    lassign [centre [[lindex $left 0 0] getInst]] x0 y0
+    set group {}
+    set rest {}
+    foreach item $left {
+      lassign [centre [[lindex $item 0] getInst]] x y
+      if {abs($x - $x0) + abs($y - $y0) <= $cluster_um} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    foreach item $group {
+      lassign [centre [[lindex $item 0] getInst]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [lindex $item 1]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+      -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name clock_repeater_$added
+    incr added
+    set left $rest
+  }
+}
+puts "eco: [dict size $slow] clock nets over $clock_slew_ps ps, $moved drivers moved, $added buffers added"
+
+# A padded free register later than the window goes back on its pad's input.
+set unpadded 0
+foreach iterm $late_pins {
+  set pad [[driver_of [$iterm getNet]] getInst]
+  if {![string match clkpad_* [$pad getName]]} {
+    puts "eco: [[$iterm getInst] getName] is late and not padded"
+    continue
+  }
+  set input [[$pad findITerm A] getNet]
+  set output [$iterm getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  incr unpadded
+}
+puts "eco: $unpadded late registers taken off their pads"
+
+legalise [new_cells $before $movable]
+global_route -end_incremental
+reroute
+extract
+figures edited
+
+# -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+
+# The clock edits move the launch of some paths, so hold is repaired on the
+# block extracted after them, and only where it is short.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin_ps} {
+  remove_fillers
+  global_route -start_incremental
+  set before [snapshot]
+  repair_timing -hold -hold_margin $hold_margin_ps -verbose
+  legalise [new_cells $before {}]
+  global_route -end_incremental
+  reroute
+  extract
+  figures repaired
+}
+
+write_db $::env(ECO_OUT)

@@ -1,0 +1,56 @@
+Sign-off runs of the crsic block
+===============================
+
+1. First complete run
+---------------------
+
+The first complete sign-off run (`make signoff` on commit f752a66, from the
+build folder of the balanced clock tree run) judged the routed database
+before any ECO. It ran every check in both modes at SS, TT and FF in
+18 minutes, and its verdict was SIGNOFF FAIL with 23 checks passed::
+
+    SIGNOFF FAIL crsic (not signed off): 23 passed; failed: structure, crossings, slack, clocks, electrical, record;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+The table below gives the worst slack of each mode and corner.
+
+=====  ======  ==========  =========  ==========================================================
+Mode   Corner  Setup (ps)  Hold (ps)  Worst path
+=====  ======  ==========  =========  ==========================================================
+func   SS      +17.3       +1.8       setup: g_lane[4].u_lane.estimate[0][20] to damp_sum[0][49]
+func   TT      +116.4      +4.1       setup: scan_en to _92475_/SE (clock-gate test enable)
+func   FF      +158.5      -3.1       hold: est_wdata[94] to u_sram_ea0.u_macro/wd_in[94]
+shift  SS      +782.7      +1.8       hold: u_sequencer.pilot_edge[0] to x2_seed[24]/SI
+shift  TT      +834.3      +4.1       setup: shadow_cfg[35] to staging_cfg[35]
+shift  FF      +862.5      -3.1       hold: est_wdata[94] to u_sram_ea0.u_macro/wd_in[94]
+=====  ======  ==========  =========  ==========================================================
+
+The misses and their causes were these.
+
+* structure: seven constant outputs (apb_prdata[31:25]) and twelve unread
+  inputs (apb_pwdata[15:11] and [31:25]). These are the reserved bits of the
+  register map, which were not yet listed in the configuration.
+* crossings: ENABLE (u_apb_regs.enable) crosses to staging_cfg[0] as part
+  of the shadow but was not named in the qualified entry, and the shift-mode
+  reset entry matched nothing, because the check does not search the shift
+  mode.
+* slack: 17 of 29,690 hold endpoints at FF miss by 30 ps in all, all on the
+  write data of SRAM ea0, whose gate found no early net and clocks the macro
+  10 ps after the register mean.
+* clocks: two port registers at SS lie 47.2 ps after the mean of 401.2 ps,
+  against 47.05 allowed (u_ingest.write_bank behind a clock pad buffer), and
+  101 register clock pins exceed the 60 ps slew limit at TT, the worst at
+  132.1 ps (est_wdata[83]). Leaf buffers of the est_wdata gate were legalised
+  up to 90 um from their registers, and the branch balancing hung a few
+  registers on nets up to 80 um away.
+* electrical: six scan_out ports are driven straight from the last flop of
+  their chain, because scan stitching reconnected the chain ends after the
+  ports were buffered.
+* record: runs/signoff.csv had no row yet.
+
+The other figures of the run: 63,276 placed cells, 9,264.7 um2 of standard
+cells and 11,235.8 um2 of macros in a core of 155.25 x 233.01 um (57.1%
+utilisation), 399,680 um of wire on M2 to M7, no router or DRC violation,
+0.66% (VDD) and 0.73% (VSS) of static drop, and 46.75 mW over the workload
+at TT. Bench, coverage (99.9% of lines, 99.6% of branches), mutants, gate
+simulation, equivalence, LVS and power passed.
