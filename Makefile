@@ -116,12 +116,16 @@ ECO_LIBS   = $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_2111
 ECO_FILL   = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
+ECO_ENV    = ECO_SPEF=$(RESULTS)/5_4_eco.spef \
+  ECO_LIBS_TYPICAL="$(call ECO_LIBS,TT)" ECO_LIBS_SLOW="$(call ECO_LIBS,SS)" ECO_LIBS_FAST="$(call ECO_LIBS,FF)" \
+  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FILL_CELLS="$(ECO_FILL)" \
+  CRSIC_SDC=$(CURDIR)/flow/crsic_func.sdc
+
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_4_eco.spef \
-	  ECO_LIBS_TYPICAL="$(call ECO_LIBS,TT)" ECO_LIBS_SLOW="$(call ECO_LIBS,SS)" ECO_LIBS_FAST="$(call ECO_LIBS,FF)" \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FILL_CELLS="$(ECO_FILL)" \
-	  CRSIC_SDC=$(CURDIR)/flow/crsic_func.sdc \
-	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/crsic/base/5_4_eco.log
+	$(ECO_ENV) ECO_ROUND=1 ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco1.odb \
+	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/crsic/base/5_4_eco1.log
+	$(ECO_ENV) ECO_ROUND=2 ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_OUT=$(RESULTS)/5_route.odb \
+	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/crsic/base/5_4_eco2.log
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done

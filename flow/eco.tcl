@@ -120,6 +120,71 @@ proc snapshot {} {
   return $names
 }
 
+# Registers later (1) or earlier (-1) than the window at some corner
+proc off_registers {side} {
+  global skew_window_ps
+  set found {}
+  lassign [::clock_arrival::measure clk] name pins means
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      set offset [expr {[sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]]}]
+      if {$side * $offset > $skew_window_ps} {
+        lappend found [sta::sta_to_db_pin $pin]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# An early register takes a clock buffer of its own in front of its pin.
+proc pad_early {iterms} {
+  global block
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set buffer [odb::dbInst_create $block $master "clock_pad_$count"]
+    set net [odb::dbNet_create $block "clock_pad_net_$count"]
+    $net setSigType CLOCK
+    set box [$inst getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    incr count
+  }
+  puts "eco: $count early registers padded"
+}
+
+# A late register behind a pad of the branch balancing or a repeater of this
+# script goes back on that buffer's input.
+proc unbuffer_late {iterms} {
+  set count 0
+  foreach iterm $iterms {
+    set buffer [[driver_of [$iterm getNet]] getInst]
+    if {![regexp {^(clkpad_|clock_repeater_)} [$buffer getName]]} {
+      puts "eco: [[$iterm getInst] getName] is late behind [$buffer getName], left as it is"
+      continue
+    }
+    set output [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [[$buffer findITerm A] getNet]
+    incr count
+    set loads 0
+    foreach other [$output getITerms] {
+      if {[$other isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  puts "eco: $count late registers taken off a pad or repeater"
+}
+
 # Only new and moved cells are legalised, so the routed rest stays put.
 proc legalise {movable} {
   global block
@@ -150,7 +215,7 @@ proc new_cells {before movable} {
   return $movable
 }
 
-proc reroute {} {
+proc reroute {grt} {
   global block
   set count 0
   foreach net [$block getNets] {
@@ -162,164 +227,160 @@ proc reroute {} {
     }
   }
   puts "eco: wires of $count nets removed"
+  global_route {*}$grt
   detailed_route -droute_end_iter 64 -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
 }
 
-# -----------------------------------------------------------------------------
-# Port buffers, clock-pin slew, late padded registers
-# -----------------------------------------------------------------------------
+if {$::env(ECO_ROUND) == 1} {
 
-extract
-figures routed
+  # -----------------------------------------------------------------------------
+  # Port buffers, clock-pin slew, late padded registers
+  # -----------------------------------------------------------------------------
 
-# Every edit is chosen on the extracted routed block, before the first edit.
-set slow [dict create]
-foreach item [clock_slews] {
-  lassign $item pin slew
-  if {$slew <= $clock_slew_ps} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  dict lappend slow [[$iterm getNet] getName] [list $iterm $pin]
-}
-set late_pins {}
-lassign [::clock_arrival::measure clk] name pins means
-dict for {pin corners} $pins {
-  dict for {corner time} $corners {
-    if {[sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]] > $skew_window_ps} {
-      lappend late_pins [sta::sta_to_db_pin $pin]
-      break
-    }
+  extract
+  figures routed
+
+  # Every edit is chosen on the extracted routed block, before the first edit.
+  set slow [dict create]
+  foreach item [clock_slews] {
+    lassign $item pin slew
+    if {$slew <= $clock_slew_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow [[$iterm getNet] getName] [list $iterm $pin]
   }
-}
+  set late_pins [off_registers 1]
 
-remove_fillers
-global_route -start_incremental
-set before [snapshot]
-set movable {}
-
-# Scan stitching reconnected some chain ends after the ports were buffered,
-# so those outputs are driven straight from a flop.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set net [$bterm getNet]
-  set driver [driver_of $net]
-  if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} continue
-  set box [$bterm getBBox]
-  set name [$bterm getName]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins [get_ports $name] \
-    -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name port_buffer_$port_buffers
-  incr port_buffers
-}
-puts "eco: $port_buffers output ports buffered"
-
-# Some leaf buffers were legalised far from their registers, and the branch
-# balancing hung a few registers on nets up to 80 um away. A driver whose
-# slow sinks lie together is moved to them, and any other group of slow
-# sinks gets a buffer of its own.
-set moved 0
-set added 0
-dict for {name items} $slow {
-  set net [$block findNet $name]
-  set driver [[driver_of $net] getInst]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [centre [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= 2 * $cluster_um && [regexp {^BUF} [[$driver getMaster] getName]]} {
-    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    lappend movable [$driver getName]
-    incr moved
-    continue
-  }
-  set left $items
-  while {[llength $left] > 0} {
-    lassign [centre [[lindex $left 0 0] getInst]] x0 y0
-    set group {}
-    set rest {}
-    foreach item $left {
-      lassign [centre [[lindex $item 0] getInst]] x y
-      if {abs($x - $x0) + abs($y - $y0) <= $cluster_um} {
-        lappend group $item
-      } else {
-        lappend rest $item
-      }
-    }
-    set sx 0.0
-    set sy 0.0
-    set pins {}
-    foreach item $group {
-      lassign [centre [[lindex $item 0] getInst]] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-      lappend pins [lindex $item 1]
-    }
-    set count [llength $group]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
-      -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name clock_repeater_$added
-    incr added
-    set left $rest
-  }
-}
-puts "eco: [dict size $slow] clock nets over $clock_slew_ps ps, $moved drivers moved, $added buffers added"
-
-# A padded free register later than the window goes back on its pad's input.
-set unpadded 0
-foreach iterm $late_pins {
-  set pad [[driver_of [$iterm getNet]] getInst]
-  if {![string match clkpad_* [$pad getName]]} {
-    puts "eco: [[$iterm getInst] getName] is late and not padded"
-    continue
-  }
-  set input [[$pad findITerm A] getNet]
-  set output [$iterm getNet]
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $input
-    }
-  }
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $output
-  incr unpadded
-}
-puts "eco: $unpadded late registers taken off their pads"
-
-legalise [new_cells $before $movable]
-global_route -end_incremental
-reroute
-extract
-figures edited
-
-# -----------------------------------------------------------------------------
-# Hold
-# -----------------------------------------------------------------------------
-
-# The clock edits move the launch of some paths, so hold is repaired on the
-# block extracted after them, and only where it is short.
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin_ps} {
   remove_fillers
   global_route -start_incremental
   set before [snapshot]
+  set movable {}
+
+  # Scan stitching reconnected some chain ends after the ports were buffered,
+  # so those outputs are driven straight from a flop.
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || [regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set name [$bterm getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins [get_ports $name] \
+      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name port_buffer_$port_buffers
+    incr port_buffers
+  }
+  puts "eco: $port_buffers output ports buffered"
+
+  # Some leaf buffers were legalised far from their registers, and the branch
+  # balancing hung a few registers on nets up to 80 um away. A driver whose
+  # slow sinks lie together is moved to them, and any other group of slow
+  # sinks gets a buffer of its own.
+  set moved 0
+  set added 0
+  dict for {name items} $slow {
+    set net [$block findNet $name]
+    set driver [[driver_of $net] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= 2 * $cluster_um && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+      $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      lappend movable [$driver getName]
+      incr moved
+      continue
+    }
+    set left $items
+    while {[llength $left] > 0} {
+      lassign [centre [[lindex $left 0 0] getInst]] x0 y0
+      set group {}
+      set rest {}
+      foreach item $left {
+        lassign [centre [[lindex $item 0] getInst]] x y
+        if {abs($x - $x0) + abs($y - $y0) <= $cluster_um} {
+          lappend group $item
+        } else {
+          lappend rest $item
+        }
+      }
+      set sx 0.0
+      set sy 0.0
+      set pins {}
+      foreach item $group {
+        lassign [centre [[lindex $item 0] getInst]] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend pins [lindex $item 1]
+      }
+      set count [llength $group]
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+        -location [list [expr {$sx / $count}] [expr {$sy / $count}]] -buffer_name clock_repeater_$added
+      incr added
+      set left $rest
+
+      # A repeater behind a buffer adds a stage and made 51 registers late, so
+      # it takes the buffer's input and stands in for it.
+      set repeater [[driver_of [[lindex $group 0 0] getNet]] getInst]
+      if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+        [$repeater findITerm A] disconnect
+        [$repeater findITerm A] connect [[$driver findITerm A] getNet]
+      }
+    }
+
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "eco: [dict size $slow] clock nets over $clock_slew_ps ps, $moved drivers moved, $added buffers added"
+
+  unbuffer_late $late_pins
+
+  legalise [new_cells $before $movable]
+  reroute -end_incremental
+  write_db $::env(ECO_OUT)
+
+} else {
+
+  # ---------------------------------------------------------------------------
+  # Registers off the window, and hold
+  # ---------------------------------------------------------------------------
+
+  # The clock edits of the first round move some registers' clocks, so the
+  # registers outside the window and hold are repaired on the block extracted
+  # after them. A global route in the session of the detailed route crashed,
+  # so this round runs in a session of its own and routes from scratch.
+  extract
+  figures edited
+
+  set late_pins  [off_registers 1]
+  set early_pins [off_registers -1]
+  remove_fillers
+  set before [snapshot]
+  unbuffer_late $late_pins
+  pad_early $early_pins
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
   legalise [new_cells $before {}]
-  global_route -end_incremental
-  reroute
+  reroute {}
   extract
   figures repaired
+  write_db $::env(ECO_OUT)
 }
-
-write_db $::env(ECO_OUT)
