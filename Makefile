@@ -47,7 +47,7 @@ INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
 INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl
 INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/crsic_func.sdc
-INPUTS_final     = $(STAMPS)/eco.hash flow/final.tcl
+INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(STAMPS)
@@ -60,7 +60,7 @@ $(STAMPS)/place.hash:     $(STAMPS)/gpl.hash
 $(STAMPS)/cts.hash:       $(STAMPS)/place.hash
 $(STAMPS)/route.hash:     $(STAMPS)/cts.hash
 $(STAMPS)/eco.hash:       $(STAMPS)/route.hash
-$(STAMPS)/final.hash:     $(STAMPS)/eco.hash
+$(STAMPS)/final.hash:     $(STAMPS)/route.hash
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -108,8 +108,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-# The ECO reads the router's result and writes the database that the final
-# stage takes, so a rerun starts from the same routed block.
+# The ECO reads the router's result and writes 5_4_eco2.odb beside it. The
+# final stage does not take it: its second route broke the deck's spacing
+# and minimum-area rules in thousands of places although the router counted
+# no violation.
 ECO_LIBS   = $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib, \
                $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
@@ -124,11 +126,11 @@ ECO_ENV    = ECO_SPEF=$(RESULTS)/5_4_eco.spef \
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	$(ECO_ENV) ECO_ROUND=1 ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco1.odb \
 	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/crsic/base/5_4_eco1.log
-	$(ECO_ENV) ECO_ROUND=2 ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_OUT=$(RESULTS)/5_route.odb \
+	$(ECO_ENV) ECO_ROUND=2 ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_OUT=$(RESULTS)/5_4_eco2.odb \
 	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/crsic/base/5_4_eco2.log
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -77,3 +77,48 @@ and 0::
 
 The router reported 399,680 um of wire and 607,347 vias. Antenna checking
 after detailed routing found no net or pin violation, so no repair round ran.
+
+5. ECO on the routed block
+--------------------------
+
+The first sign-off run (runs/signoff.rst, section 1) left clock-pin slew,
+port skew, hold on the SRAM ea0 inputs and six unbuffered scan outputs.
+flow/eco.tcl fixes them on the routed block, with the block extracted by
+OpenRCX and timed at TT, SS and FF in one session. That timer read the
+routed block more pessimistically than sign-off (hold -6.5 ps against
+-3.1 ps, setup -1.0 ps against +17.3 ps). The ECO took five attempts, each
+started from the router's result:
+
+==  ===============================================  ============================================================
+No  Change                                           Result
+==  ===============================================  ============================================================
+1   edits, incremental detailed route of 64 nets     0 markers at 20% of the first pass, 1,404,687 at 80%; stopped
+2   hold repaired on global-route parasitics         hold read -97.8 ps (clock wires at the platform's RC);
+                                                     3,741 cells moved, global route failed (GRT-0116)
+3   repeaters behind the leaf buffers, full reroute  slew 61.4 ps, 51 registers over the window, hold -18.3 ps;
+                                                     stopped
+4   repeaters on the leaf buffers' inputs            slew 49.0 ps (no pin over 60), 30 registers over the
+                                                     window, hold -12.9 ps; the second round crashed in
+                                                     global_route in the same session (signal 11)
+5   the second round in a session of its own         4 registers taken off a repeater, 108 hold buffers,
+                                                     slew 165.1 ps (4 pins over 60), 39 registers over the
+                                                     window, hold -3.5 ps, setup -10.3 ps
+==  ===============================================  ============================================================
+
+In every attempt the first round buffered the six scan outputs, found 21
+clock nets with a register pin over 50 ps, moved 12 leaf buffers to their
+registers and gave the other groups 18 repeaters, and took five late padded
+registers off their pads. The detailed route after the edits removed every
+signal wire and routed again from the global routes, which took about 30
+minutes and ended without a violation. The figures above are the ECO's own
+timer on the extracted block.
+
+The second round of attempt 5 found 34 late registers behind tree buffers
+that the ECO does not touch, and padded no early one. Its block went to
+sign-off (runs/signoff.rst, section 2) and failed the deck: the router of
+the ECO session counted no violation, but sign-off found thousands of
+minimum-area and corner-spacing violations on M2 to M6 and six M2 shapes
+missing from the GDS. The cause was not found; the flow's own routing
+stage, run from the same global routes, had been clean. The ECO stage is
+therefore kept as `make eco` beside the flow, and the final stage takes the
+router's block as before.

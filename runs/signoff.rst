@@ -54,3 +54,32 @@ utilisation), 399,680 um of wire on M2 to M7, no router or DRC violation,
 0.66% (VDD) and 0.73% (VSS) of static drop, and 46.75 mW over the workload
 at TT. Bench, coverage (99.9% of lines, 99.6% of branches), mutants, gate
 simulation, equivalence, LVS and power passed.
+
+2. Run on the ECO block
+-----------------------
+
+The second run (`make signoff` with the ECO stage of commit 1ccd9d9 feeding
+the final stage) judged the block of ECO attempt 5 (runs/flow_balance.rst,
+section 5). Its verdict was SIGNOFF FAIL, on routing, drc, lvs, slack and
+clocks::
+
+    SIGNOFF FAIL crsic (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks
+
+The table below compares it with the first run.
+
+============================  ===================  ======================
+Item                          First run            ECO run
+============================  ===================  ======================
+Setup, func SS (ps)           +17.3                +6.7
+Hold, func FF (ps)            -3.1 (17 endpoints)  -3.2 (2 endpoints)
+Port skew, SS (ps)            47.2 (2 registers)   53.1 (44 registers)
+Clock-pin slew, TT (ps)       132.1 (101 pins)     155.8 (4 pins)
+Unbuffered ports              6                    0
+Deck violations               0                    24,089
+Shapes missing from the GDS   0                    6
+============================  ===================  ======================
+
+The ECO closed the port buffers and most of the slew, but moved registers
+out of the port-skew window and broke the deck's rules, so the flow does
+not take its block. The project checks were stopped on this block and
+were not run.
