@@ -31,9 +31,11 @@ No  Run                                  Stage reached   WNS      TNS       Hold
 18  Commit f752a66, global route         global route    +2.8     0         +10.0    0         \-     \-      flow_balance.rst
 19  Commit f752a66, detailed route       detailed route  \-       \-        \-       0         0      \-      flow_balance.rst
 20  Commit f752a66, first sign-off       sign-off        +17.3    0         -3.1     \-        0      9,265   signoff.rst
+21  Commit 1ccd9d9, ECO sign-off         sign-off        +6.7     0         -3.2     \-        24,089 9,277   signoff.rst
+22  Commit 7fc3426, third sign-off       sign-off        +17.3    0         -3.1     \-        0      9,265   signoff.rst
 ==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
 
-Row 20 gives the sign-off command's own figures, with DRC as its deck's
+Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's
 violation count. Rows 14 and 15 are the second run of the RTL of commit f9702b0, with the
 SRAM clock branch of the flow of commit 4511be0. Row 12 is the detailed router at 90% of its second pass, where the run was
 stopped (DRC is the router's marker count at that point). Row 13 is the same
