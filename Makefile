@@ -12,7 +12,7 @@ RESULTS   := $(WORK_HOME)/results/asap7/crsic/base
 REPORTS   := $(WORK_HOME)/reports/asap7/crsic/base
 STAMPS    := $(BUILD)/stamps
 VIEWS     := build/views
-THREADS   ?= 8
+THREADS   ?= 12
 
 export VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c \
   'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -42,7 +42,7 @@ all: final
 INPUTS_synth     = design.json $(VERILOG_FILES) flow/config.mk flow/synth.tcl
 INPUTS_floorplan = $(STAMPS)/synth.hash flow/crsic_func.sdc flow/floorplan.tcl flow/pins.tcl flow/macros.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl
-INPUTS_gpl       = $(STAMPS)/floorplan.hash flow/scan_stitch.tcl
+INPUTS_gpl       = $(STAMPS)/floorplan.hash flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl
 INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
 INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl

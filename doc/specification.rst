@@ -50,7 +50,8 @@ APB clock                               200 MHz, asynchronous to ``clk``
 Latency, four passes, outputs ready     at most 2,100 cycles, last input beat
                                         to last output beat
 Size                                    about 50,000 placed cells and eight
-                                        256 x 128 SRAMs
+                                        256 x 128 SRAMs (corrected planned
+                                        size in section 12.1)
 Scan                                    full scan, at most 800 flops a chain,
                                         APB domain on a separate chain, shift at
                                         100 MHz
@@ -566,23 +567,31 @@ on critical paths, up to 35% of cells, and RVT serves leakage recovery.
 12.1 Area and outline
 ---------------------
 
-The outline is computed by the floorplan script from the synthesised area, with
-each flop counted at the area of its scan flop. The core area is the cell and
-macro area divided by 0.54, and the width follows from a height to width ratio
-of 3:2. The width is rounded up to the 0.054 um site and the height to the
-0.27 um row. The die adds 1.08 um on each side.
+The outline was fixed at RTL freeze from the routed area of the frozen RTL
+(sign-off run 3): 9,264.7 um² of standard cells and 11,235.8 um² of macros.
+At 54% utilisation the core needs 20,500.5 / 0.54 = 37,963.9 um². A height to
+width of 3:2 gives a width of sqrt(37,963.9 / 1.5) = 159.088 um, rounded up
+to the 0.054 um site (2,947 sites, 159.138 um), and a height of
+1.5 x 159.138 = 238.707 um, rounded up to the 0.27 um row (885 rows,
+238.950 um). The die adds 1.08 um on each side. The outline is held as fixed
+numbers in the flow settings and no longer computed from the netlist.
 
-The plan estimated 6,800 um² of standard cells, which with the eight macros
-of 16.72 x 84 um (11,236 um²) gives a core of 33,400 um², about 150 by
-225 um. The placement run started from 8,132 um² of standard cells (run record
-*Placement runs of the crsic block*, section 1). Its core is
-(8,132 + 11,236) / 0.54 = 35,867 um², so the width is
-sqrt(35,867 / 1.5) = 154.63 um, rounded to 154.656 um, and the height
-1.5 x 154.656 = 231.98 um, rounded to 232.200 um. The die is 156.816 by
-234.360 um, and utilisation after placement, with 8,243 um² of placed cells,
-is 54.2%. This is the outline of that run and is not yet fixed. The final
-outline is fixed at RTL freeze from the measured area. The sizes below are
-derived from the run's core of 154.656 by 232.200 um.
+==========  ====================  =====================  ==========
+Item        Width x height (um)   Origin (um)            Area (um²)
+==========  ====================  =====================  ==========
+Core        159.138 x 238.950     (1.08, 1.08)           38,026.0
+Die         161.298 x 241.110     (0, 0)                 38,890.6
+==========  ====================  =====================  ==========
+
+The frozen area fills 20,500.5 / 38,026.0 = 53.9% of the core. The run-3
+layout had a core of 155.25 x 233.01 um at 57.1%, computed from a smaller
+synthesised area, so the fixed core is 3.89 um wider and 5.94 um taller.
+
+The specification's size of about 50,000 placed cells is an estimate. With
+``NUM_CELLS`` at 3, its lowest value, the frozen RTL synthesises to 53,879
+cells and places to 63,276 with the tree and hold buffers (sign-off run 3).
+These counts are the corrected planned size. The design is neither padded
+nor cut to meet the estimate.
 
 12.2 Macros
 -----------
@@ -590,44 +599,49 @@ derived from the run's core of 154.656 by 232.200 um.
 The macros (16.72 um wide, 84 um high, pins on one long edge on M4, M1 to M4
 blocked) stand in two rows of four, flush with the north and south core edges,
 in facing pairs around 25 um channels. One pair is 2 x 16.72 + 25 = 58.44 um
-wide, so two pairs leave a gap of 154.656 - 2 x 58.44 = 37.776 um between them.
-The north row is listed below from the west, in core coordinates. The south
-row mirrors it with G0, EA1, EB1 and FS1 in the same places.
+wide, so two pairs leave a gap of 159.138 - 2 x 58.44 = 42.258 um between them
+(38.37 um in run 3). The north row is listed below from the west, in core
+coordinates. The south row mirrors it with G0, EA1, EB1 and FS1 in the same
+places.
 
 =========  ====================  ===========  ============================
 Macro      x (um)                Pins face    Neighbour across the channel
 =========  ====================  ===========  ============================
 G1         0 to 16.72            east         EA0
 EA0        41.72 to 58.44        west         G1
-EB0        96.216 to 112.936     east         FS0
-FS0        137.936 to 154.656    west         EB0
+EB0        100.698 to 117.418    east         FS0
+FS0        142.418 to 159.138    west         EB0
 =========  ====================  ===========  ============================
 
-The rows occupy y = 148.2 to 232.2 um (north) and 0 to 84 um (south), which
-leaves a middle band of 232.2 - 2 x 84 = 64.2 um. Where rounding the origin to
-the pin tracks would push a north macro past the core edge, the macro script
-steps it down a row at a time. The middle band carries the data flow from west
-to east, from ingest at the west pins through the network at the centre to the
-output unit at the east pins. The placer is given no regions, so the plan's
-arrangement of the lanes of cells 0 and 1 towards the north row and the other
-lanes towards the south row is left to it. The 37.8 um gaps let the clock
-trunk enter from mid-south and hold the APB logic under its north pins. Soft
-blockages keep the placer out of the channel mouths except for the macro-side
-registers.
+The rows occupy y = 154.95 to 238.95 um (north) and 0 to 84 um (south), which
+leaves a middle band of 238.95 - 2 x 84 = 70.95 um (65.01 um in run 3). Where
+rounding the origin to the pin tracks would push a north macro past the core
+edge, the macro script steps it down a row at a time. The middle band carries
+the data flow from west to east, from ingest at the west pins through the
+network at the centre to the output unit at the east pins. The placer is
+given no regions, so the plan's arrangement of the lanes of cells 0 and 1
+towards the north row and the other lanes towards the south row is left to
+it. The 42.3 um gaps let the clock trunk enter from mid-south and hold the APB
+logic under its north pins. Soft blockages keep the placer out of the channel
+mouths except for the macro-side registers.
 
-The free area is 35,911 - 11,236 = 24,675 um², of which the middle band holds
-9,929 um², the four channels 8,400 um² and the two gaps 6,346 um². The placed
-standard cells fill 33% of it.
+The free area is 38,026.0 - 11,235.8 = 26,790.2 um², of which the middle band
+holds 11,290.8 um², the four channels 8,400 um² and the two gaps 7,099.3 um².
+The routed standard cells of run 3 fill 34.6% of it.
+
+The grid's pitches do not depend on the outline, so the wider core only adds
+straps: M5 and M6 every 5.4 um, M7 every 10.8 um, and the M8 and M9 supply
+straps every 21.6 um.
 
 12.3 Pins
 ---------
 
 The west and east pins are placed on M4 and M6 along the middle band, from
-1 um above the south row to 1 um below the north row, which is 62.2 um. The
-north pins are placed on M5 and M7 within the 37.776 um gap. M4 alone offers
-1,295 tracks along the band, and M5 alone 787 tracks across the gap (48 nm
+1 um above the south row to 1 um below the north row, which is 68.95 um. The
+north pins are placed on M5 and M7 within the 42.258 um gap. M4 alone offers
+1,436 tracks along the band, and M5 alone 880 tracks across the gap (48 nm
 pitch). The south pins are placed on M5 and M7 over the whole core width,
-where M5 offers 3,222 tracks. ``clk`` and ``rst_n`` sit at mid-south with
+where M5 offers 3,315 tracks. ``clk`` and ``rst_n`` sit at mid-south with
 ``scan_en`` and the APB chain's pins beside them, and the two pins of each
 compute chain lie under that chain's twelfth of the width. The pin counts per
 edge and the tracks per pin are given below.
@@ -635,14 +649,33 @@ edge and the tracks per pin are given below.
 =======  ================================================  ======  ==============
 Edge     Ports                                             Pins    Tracks per pin
 =======  ================================================  ======  ==============
-West     ``s_axis_*`` (120 + 8 + 3)                        131     9.9
-East     ``m_grid_*`` (120 + 8 + 3),                       206     6.3
+West     ``s_axis_*`` (120 + 8 + 3)                        131     11.0
+East     ``m_grid_*`` (120 + 8 + 3),                       206     7.0
          ``m_est_*`` (64 + 8 + 3)
-North    ``apb_p*`` (12 + 3 + 32 + 32 + 2),                83      9.5
+North    ``apb_p*`` (12 + 3 + 32 + 32 + 2),                83      10.6
          ``apb_clk``, ``apb_rst_n``
-South    ``clk``, ``rst_n``, ``scan_en``,                  29      111
+South    ``clk``, ``rst_n``, ``scan_en``,                  29      114
          ``scan_in``, ``scan_out`` (13 chains)
 =======  ================================================  ======  ==============
+
+Each scan pin has a buffer of its own (``scan_in_buffer_N``,
+``scan_out_buffer_N``), which the stitching script places at the pin after
+it has connected the chain.
+
+12.4 Spare gates
+----------------
+
+Spare gates for metal-only ECOs are spread over the core in groups. A group
+holds one each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``
+and ``OAI22x1`` (RVT) and a ``TIELOx1`` that holds all their inputs low. The
+groups stand at the centres of an 8 x 11 grid over the core, 19.9 um apart in
+x and 21.7 um in y, and a centre within 3 um of a macro is left out. This
+gives 56 groups, 336 gates and 56 tie cells, 0.53% of the routed cell count.
+They are placed after global placement, are marked dont_touch so that repair
+keeps them, and contain no flop, so scan and clock gating are unchanged. An
+ECO finds them by name: ``spare_C_R_KIND``, with the grid column C, the row R
+and the kind (``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``), and
+the group's tie cell ``spare_C_R_tie``.
 
 
 13 Sign-off names

@@ -39,7 +39,7 @@ if len(arguments) != 2:
     sys.exit("usage: check_floorplan.py ODB CONFIG")
 odb_path, config_path = arguments
 settings = read_settings(config_path)
-for key in ("CORE_UTILIZATION_TARGET", "CORE_ASPECT", "MACRO_CHANNEL",
+for key in ("DIE_AREA", "CORE_AREA", "CORE_UTILIZATION_TARGET", "CORE_ASPECT", "MACRO_CHANNEL",
             "MACRO_ROWS_HALO_X", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
     if key not in settings:
         sys.exit(f"FAIL  {key} is not set in {config_path}")
@@ -62,20 +62,42 @@ macros = {inst.getName(): inst for inst in instances if inst.getMaster().isBlock
 # Outline and utilisation
 # -----------------------------------------------------------------------------
 
+# The outline fixed at RTL freeze (specification, floorplan section)
+DIE = (0.0, 0.0, 161.298, 241.110)
+CORE = (1.08, 1.08, 160.218, 240.030)
+
+
+def outline(text):
+    return tuple(float(value) for value in text.split())
+
+
+def same(first, second):
+    return len(first) == len(second) and all(abs(a - b) < 0.0015 for a, b in zip(first, second))
+
+
+die_box = (um(die.xMin()), um(die.yMin()), um(die.xMax()), um(die.yMax()))
+core_box = (core_lx, core_ly, core_ux, core_uy)
+check(same(outline(settings.get("DIE_AREA", "")), DIE) and same(outline(settings.get("CORE_AREA", "")), CORE),
+      f"settings: die {settings.get('DIE_AREA')}, core {settings.get('CORE_AREA')}")
+check(same(die_box, DIE) and same(core_box, CORE),
+      f"die {die_box[2] - die_box[0]:.3f} x {die_box[3] - die_box[1]:.3f} um,"
+      f" core {core_width:.3f} x {core_height:.3f} um")
+
 aspect = float(settings["CORE_ASPECT"])
 target = float(settings["CORE_UTILIZATION_TARGET"])
-check(abs(core_height / core_width - aspect) < 0.01 * aspect,
-      f"core {core_width:.2f} x {core_height:.2f} um, height to width {core_height / core_width:.3f}"
-      f" (target {aspect})")
+check(aspect == 1.5 and abs(core_height / core_width - aspect) < 0.01 * aspect,
+      f"core height to width {core_height / core_width:.3f} (target {aspect})")
 
+# Before the tree and hold repair the placed area lies a few points under
+# the routed target.
 area = 0.0
 for inst in instances:
     master = inst.getMaster()
     if master.getType() not in ("CORE_SPACER",):
         area += um(master.getWidth()) * um(master.getHeight())
 utilisation = 100.0 * area / (core_width * core_height)
-check(target - 1.0 <= utilisation <= 70.0,
-      f"utilisation {utilisation:.1f}% (floorplan target {target:.0f}%, placed at most 70%)")
+check(target == 54 and target - 8.0 <= utilisation <= target + 3.0,
+      f"utilisation {utilisation:.1f}% of the core (routed target {target:.0f}%)")
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -214,11 +236,30 @@ compute = sum(1 for d in domain.values() if d == "clk")
 needed = -(-compute // 800)
 check(chain_count - 1 >= needed, f"{chain_count - 1} clk chains for {compute} flops ({needed} needed)")
 
+def port_buffer(bterm):
+    """The buffer that serves a scan port alone, or None."""
+    net = bterm.getNet()
+    if net is None or len(net.getBTerms()) != 1 or len(net.getITerms()) != 1:
+        return None
+    inst = net.getITerms()[0].getInst()
+    return inst if inst.getMaster().getName().startswith("BUF") else None
+
+
+def buffer_net(inst, pin):
+    return inst.findITerm(pin).getNet() if inst is not None else None
+
+
+unbuffered = []
+for bterm in block.getBTerms():
+    if bterm.getName().startswith(("scan_in", "scan_out")) and port_buffer(bterm) is None:
+        unbuffered.append(bterm.getName())
+check(not unbuffered, f"{len(unbuffered)} scan ports without their own buffer {unbuffered[:4]}")
+
 seen = set()
 lengths = []
 for index in range(chain_count):
-    net = block.findBTerm(f"scan_in[{index}]").getNet()
-    out_net = block.findBTerm(f"scan_out[{index}]").getNet()
+    net = buffer_net(port_buffer(block.findBTerm(f"scan_in[{index}]")), "Y")
+    out_net = buffer_net(port_buffer(block.findBTerm(f"scan_out[{index}]")), "A")
     chain = []
     while net is not None:
         loads = [it for it in net.getITerms() if it.getMTerm().getName() == "SI"]

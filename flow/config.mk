@@ -52,6 +52,10 @@ export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl
 export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
 
+# The outline was fixed at RTL freeze from the routed area at 54% and a
+# height to width of 3:2 (specification, floorplan section).
+export DIE_AREA                = 0 0 161.298 241.110
+export CORE_AREA               = 1.08 1.08 160.218 240.030
 export CORE_UTILIZATION_TARGET = 54
 export CORE_ASPECT             = 1.5
 export MACRO_CHANNEL           = 25.0
@@ -67,7 +71,7 @@ export MAX_ROUTING_LAYER       = M7
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10

@@ -174,43 +174,84 @@ proc output_net {block inst} {
   return $net
 }
 
+# A port net whose driver no longer drives anything goes, with the port
+# buffer or tie behind it.
+proc remove_dead_driver {block net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs [$pin getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  foreach input $inputs {
+    remove_dead_driver $block $input
+  }
+}
+
+# Stitching replaces the port nets after port buffering, so each scan port
+# gets its own buffer here, placed at the pin.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc port_buffer {block master bterm name} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 for {set c 0} {$c < [llength $orders]} {incr c} {
   set chain [lindex $orders $c]
 
   set scan_in [$block findBTerm scan_in\[$c\]]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$c\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$c\]"]
+    $scan_in connect $port_net
   }
+  set buffer [port_buffer $block $port_buffer $scan_in scan_in_buffer_$c]
+  set net [odb::dbNet_create $block scan_in_${c}_buffered]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setDoNotTouch 1
   foreach inst $chain {
     [$inst findITerm SI] connect $net
     set net [output_net $block $inst]
   }
 
-  # The RTL ties scan_out low: drop the tie and hang the port on the chain.
+  # The RTL ties scan_out low: drop the tie and any port buffer behind it,
+  # and drive the port from the chain through a new buffer.
   set scan_out [$block findBTerm scan_out\[$c\]]
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
     $scan_out disconnect
-    foreach iterm [$old getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    if {[llength [$old getITerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_driver $block $old
   }
-  $scan_out connect $net
+  set buffer [port_buffer $block $port_buffer $scan_out scan_out_buffer_$c]
+  set port_net [odb::dbNet_create $block scan_out_${c}_port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setDoNotTouch 1
+  $scan_out connect $port_net
 
   puts "Scan: chain $c [format %4d [llength $chain]] flops from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
 }
-
-# -----------------------------------------------------------------------------
-# Supplies
-# -----------------------------------------------------------------------------
-
-# Port and timing buffers from global placement have no supply nets yet.
-global_connect

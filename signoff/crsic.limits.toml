@@ -108,3 +108,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 2100
+
+# Outline fixed at RTL freeze: 54% of the frozen RTL's routed area at 3:2,
+# core 159.138 x 238.950 um, die 161.298 x 241.110 um (38,890.6 um2)
+[[goal]]
+figure = "die_area_um2"
+min    = 38850
+max    = 38900
