@@ -206,7 +206,8 @@ proc remove_dead_driver {block net} {
 }
 
 # Stitching replaces the port nets after port buffering, so each scan port
-# gets its own buffer here, placed at the pin.
+# gets its own buffer here, placed at the pin. The buffers stay free, since
+# repair must be able to buffer the chain's last net in front of them.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 proc port_buffer {block master bterm name} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -232,7 +233,6 @@ for {set c 0} {$c < [llength $orders]} {incr c} {
   set net [odb::dbNet_create $block scan_in_${c}_buffered]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
-  $buffer setDoNotTouch 1
   foreach inst $chain {
     [$inst findITerm SI] connect $net
     set net [output_net $block $inst]
@@ -250,7 +250,6 @@ for {set c 0} {$c < [llength $orders]} {incr c} {
   set port_net [odb::dbNet_create $block scan_out_${c}_port]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
-  $buffer setDoNotTouch 1
   $scan_out connect $port_net
 
   puts "Scan: chain $c [format %4d [llength $chain]] flops from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
