@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan gpl place cts route eco final views image image-route clock-report clock-report-bad ci ci-flow check-placed check-placed-bad early \
+.PHONY: all synth floorplan gpl place cts route eco final views views-bad image image-route clock-report clock-report-bad ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
         check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
         signoff bench clean FORCE
@@ -138,27 +138,131 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# One session a corner: with both loaded, the fast model takes the slow
-# clock-to-output. The timing models are written from the final SDC without
-# its set_driving_cell lines, since write_timing_model counts the driver of
-# the clock port into every arc; the integrator's SDC gives the drivers.
+# Every view is made from 6_final.odb, the database that sign-off judges.
+# Each timing model is written in a session of its own, from the functional
+# SDC without set_driving_cell: with several corners loaded the fast model
+# takes the slow clock-to-output, and write_timing_model counts the driver
+# of the clock port into every arc. The hand-off SDCs keep the drivers.
+VIEW_CORNERS = SS TT FF
+VIEW_MODES   = func shift
+VIEW_WORK    = $(VIEWS)/work
+VIEW_NLDM    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEW_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1,
+# because of the when condition on its clock arc, so in shift mode every
+# gated register would go untimed. The views read copies without it.
+VIEW_SEQ     = $(foreach vt,LVT RVT SLVT,$(VIEW_WORK)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+VIEW_LIBS    = $(filter-out $(VIEW_NLDM)/asap7sc7p5t_SEQ_%,$(call ECO_LIBS,$(1))) $(call VIEW_SEQ,$(1))
+VIEW_SEQ_ALL = $(foreach corner,$(VIEW_CORNERS),$(call VIEW_SEQ,$(corner)))
+
+VIEW_FILES   = $(VIEWS)/crsic.gds $(VIEWS)/crsic.lef $(VIEWS)/crsic.v $(VIEWS)/crsic_physical.v \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/crsic_$(corner).spef $(VIEWS)/crsic_$(corner).lib \
+                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/crsic_$(mode)_$(corner).sdc))
+
+# The insertion figures go from the timing-model session into the SDCs.
+VIEW_INSERTION = $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/insertion_$(corner).txt)
+.SECONDARY: $(VIEW_INSERTION)
+
+VIEW_ENV     = VIEW_ODB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) \
+               VIEW_COMMIT=$$(git describe --always --dirty --abbrev=12)
+
+# $(call view_run,TOOL,SCRIPT,LOG) runs a script quietly and shows the end
+# of its log when it fails.
+view_run     = $(1) -exit flow/views/$(2).tcl > $(VIEW_WORK)/$(3).log 2>&1 || \
+               { tail -n 20 $(VIEW_WORK)/$(3).log; exit 1; }
+VIEW_STA     = sta -no_init -no_splash -threads $(THREADS)
+
 views: $(STAMPS)/views.done
 
-$(STAMPS)/views.done: $(STAMPS)/final.done
-	grep -v '^ *set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
-	! grep -q set_driving_cell $(RESULTS)/6_views.sdc
-	ln -sf 6_final.odb  $(RESULTS)/6_views.odb
-	ln -sf 6_final.spef $(RESULTS)/6_views.spef
-	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
-	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds   $(VIEWS)/crsic.gds
-	cp $(RESULTS)/crsic.lef     $(VIEWS)/crsic.lef
-	cp $(RESULTS)/crsic_slow.lib $(RESULTS)/crsic_fast.lib $(VIEWS)/
-	cp $(RESULTS)/6_final.v     $(VIEWS)/crsic.v
-	cp $(RESULTS)/6_final.spef  $(VIEWS)/crsic.spef
-	cp flow/crsic_func.sdc flow/crsic_shift.sdc $(VIEWS)/
+$(VIEW_WORK):
+	mkdir -p $@
+
+$(VIEW_SEQ_ALL): $(VIEW_WORK)/%: | $(VIEW_WORK)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $(VIEW_NLDM)/$* > $@
+
+$(VIEW_WORK)/crsic_func_nodrive.sdc: flow/crsic_func.sdc | $(VIEW_WORK)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS)/crsic.gds: $(STAMPS)/final.done | $(VIEW_WORK)
+	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS)/crsic.lef: $(STAMPS)/final.done flow/views/lef.tcl | $(VIEW_WORK)
+	$(VIEW_ENV) $(call view_run,$(OPENROAD),lef,lef)
+
+$(VIEWS)/crsic.v $(VIEWS)/crsic_physical.v &: $(STAMPS)/final.done flow/views/netlist.tcl | $(VIEW_WORK)
+	$(VIEW_ENV) $(call view_run,$(OPENROAD),netlist,netlist)
+
+# The kit's extraction rules hold one RC model, so the corners share it.
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/crsic_$(corner).spef) &: $(STAMPS)/final.done flow/views/spef.tcl | $(VIEW_WORK)
+	$(VIEW_ENV) VIEW_CORNERS="$(VIEW_CORNERS)" RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(call view_run,$(OPENROAD),spef,spef)
+
+$(VIEWS)/crsic_%.lib $(VIEW_WORK)/insertion_%.txt &: $(VIEWS)/crsic_%.spef $(VIEW_WORK)/crsic_func_nodrive.sdc \
+    flow/views/liberty.tcl $(VIEW_SEQ_ALL)
+	$(VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call VIEW_LIBS,$*)" VIEW_SPEF=$(VIEWS)/crsic_$*.spef \
+	  VIEW_SDC=$(VIEW_WORK)/crsic_func_nodrive.sdc $(call view_run,$(OPENROAD),liberty,liberty_$*)
+
+VIEW_SDC_ENV = $(VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(call VIEW_LIBS,$*)" VIEW_SPEF=$(VIEWS)/crsic_$*.spef \
+               VIEW_INSERTION=$(VIEW_WORK)/insertion_$*.txt
+
+$(VIEWS)/crsic_func_%.sdc: $(VIEWS)/crsic_%.spef $(VIEW_WORK)/insertion_%.txt flow/crsic_func.sdc flow/views/sdc.tcl
+	$(VIEW_SDC_ENV) VIEW_MODE=func VIEW_SDC=flow/crsic_func.sdc $(call view_run,$(OPENROAD),sdc,sdc_func_$*)
+
+$(VIEWS)/crsic_shift_%.sdc: $(VIEWS)/crsic_%.spef $(VIEW_WORK)/insertion_%.txt flow/crsic_shift.sdc flow/views/sdc.tcl
+	$(VIEW_SDC_ENV) VIEW_MODE=shift VIEW_SDC=flow/crsic_shift.sdc $(call view_run,$(OPENROAD),sdc,sdc_shift_$*)
+
+# Each view is read back: the LEF and the physical netlist by openroad,
+# the Liberty and every SDC by sta on the logic netlist with its SPEF.
+$(VIEW_WORK)/check_%.done: $(VIEW_FILES) flow/views/check_timing.tcl
+	$(VIEW_ENV) VIEW_CHECK=$* VIEW_LIBS="$(call VIEW_LIBS,$(lastword $(subst _, ,$*)))" \
+	  $(call view_run,$(VIEW_STA),check_timing,check_$*)
 	touch $@
+
+$(STAMPS)/views.done: $(VIEW_FILES) flow/views/check_lef.tcl flow/views/check_liberty.tcl flow/views/manifest.py \
+    $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEW_WORK)/check_$(mode)_$(corner).done))
+	$(VIEW_ENV) VIEW_LEFS="$(VIEW_LEFS)" $(call view_run,$(OPENROAD),check_lef,check_lef)
+	$(VIEW_ENV) VIEW_CORNERS="$(VIEW_CORNERS)" $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call VIEW_LIBS,$(corner))") \
+	  $(call view_run,$(VIEW_STA),check_liberty,check_liberty)
+	grep -h "^PASS" $(VIEW_WORK)/check_*.log
+	python3 flow/views/manifest.py $(RESULTS)/6_final.odb $(VIEWS) $(VIEW_FILES)
+	@mkdir -p $(STAMPS)
+	touch $@
+
+# Each check must fail on a view that is wrong in the way it guards against:
+# an abstract that blocks M8, a timing model written with the clock port's
+# driver, a fast model that is not faster, and an SDC that names a missing
+# pin and moves a port delay. The other views are linked from the good set.
+VIEW_BAD = $(VIEW_WORK)/bad
+
+.PHONY: views-bad
+views-bad: $(STAMPS)/views.done
+	rm -rf $(VIEW_BAD)
+	mkdir -p $(VIEW_BAD)
+	ln -s $(abspath $(VIEWS))/crsic* $(abspath $(VIEW_WORK))/ports_* $(VIEW_BAD)/
+	rm $(VIEW_BAD)/crsic.lef $(VIEW_BAD)/crsic_SS.lib $(VIEW_BAD)/crsic_FF.lib $(VIEW_BAD)/crsic_func_SS.sdc
+	sed '/^  OBS$$/a\    LAYER M8 ;\n     RECT  0 0 10 10 ;' $(VIEWS)/crsic.lef > $(VIEW_BAD)/crsic.lef
+	$(VIEW_ENV) VIEW_DIR=$(VIEW_BAD) VIEW_WORK=$(VIEW_BAD) VIEW_CORNER=SS VIEW_LIBS="$(call VIEW_LIBS,SS)" \
+	  VIEW_SPEF=$(VIEWS)/crsic_SS.spef VIEW_SDC=flow/crsic_func.sdc $(call view_run,$(OPENROAD),liberty,bad/liberty_SS)
+	sed "s/crsic_TT/crsic_FF/" $(VIEWS)/crsic_TT.lib > $(VIEW_BAD)/crsic_FF.lib
+	cp $(VIEWS)/crsic_func_SS.sdc $(VIEW_BAD)/crsic_func_SS.sdc
+	echo 'set_input_delay -clock clk -max 900 [get_ports s_axis_tvalid]' >> $(VIEW_BAD)/crsic_func_SS.sdc
+	echo 'set_false_path -hold -to [get_pins u_config_cdc.u_missing_sync.stage1*/D]' >> $(VIEW_BAD)/crsic_func_SS.sdc
+	! $(VIEW_ENV) VIEW_DIR=$(VIEW_BAD) VIEW_LEFS="$(VIEW_LEFS)" $(OPENROAD) -exit flow/views/check_lef.tcl \
+	  > $(VIEW_BAD)/check_lef.log 2>&1
+	grep "^FAIL  obstructions on M1 M2 M3 M4 M5 M6 M7 M8" $(VIEW_BAD)/check_lef.log
+	! $(VIEW_ENV) VIEW_DIR=$(VIEW_BAD) VIEW_WORK=$(VIEW_BAD) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  $(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call VIEW_LIBS,$(corner))") \
+	  $(VIEW_STA) -exit flow/views/check_liberty.tcl > $(VIEW_BAD)/check_liberty.log 2>&1
+	grep "^FAIL  SS clk earliest" $(VIEW_BAD)/check_liberty.log
+	grep -m 1 "^FAIL  .*FF .* ps, not below TT" $(VIEW_BAD)/check_liberty.log
+	! $(VIEW_ENV) VIEW_DIR=$(VIEW_BAD) VIEW_WORK=$(VIEW_BAD) VIEW_CHECK=func_SS VIEW_LIBS="$(call VIEW_LIBS,SS)" \
+	  $(VIEW_STA) -exit flow/views/check_timing.tcl > $(VIEW_BAD)/check_timing.log 2>&1
+	grep "^FAIL  crsic_func_SS.sdc: Warning" $(VIEW_BAD)/check_timing.log
+	grep "^FAIL  s_axis_tvalid max slack" $(VIEW_BAD)/check_timing.log
 
 image: $(STAMPS)/place.done
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/crsic_place.png IMAGE_PIXELS=1200 \

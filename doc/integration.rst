@@ -2,151 +2,364 @@
 CRSIC Integration Notes
 =========================
 
-Connecting the CRS interference canceller in the modem.
+Datasheet of the hardened CRS interference canceller for the modem's
+integrators.
 
 
-1 Block and instances
-=====================
+1 Block
+=======
 
-``crsic`` is one flat hardened block. The modem holds eight instances, one for
-each of four receive antennas on each of two component carriers. Each instance
-takes its grid from the FFT that abuts its west edge and sends the cleaned
-grid and estimates to the equalizer across the channel on its east edge.
-``NUM_CELLS`` (3) and ``SCAN_CHAINS`` (13) are fixed in the block's RTL, and
-the block is instantiated without a parameter override. Each instance decodes
-all 12 bits of ``apb_paddr``, so the APB interconnect gives it a separate 4 KB
-window.
+``crsic`` is one flat hardened block on ASAP7. The modem holds eight
+instances, one for each of four receive antennas on each of two component
+carriers. Each instance takes its grid from the FFT that abuts its west edge
+and sends the cleaned grid and the estimates to the equalizer across the
+channel on its east edge. ``NUM_CELLS`` (3) and ``SCAN_CHAINS`` (13) are fixed
+in the block's RTL, and the block is instantiated without a parameter
+override. Each instance decodes all 12 bits of ``apb_paddr``, so the APB
+interconnect gives it a separate 4 KB window.
+
+The outline is fixed as shown below. The core lies 1.08 um inside the die on
+every side, and its height is 1.5 times its width.
+
+=============================  ============================================
+Item                           Value
+=============================  ============================================
+Die                            161.298 x 241.110 um
+Core                           159.138 x 238.950 um
+Macros                         eight ``fakeram_256x128``, 16.72 x 84 um each
+Signal layers                  M2 to M7
+Supply                         ``VDD`` and ``VSS``, straps on M8 and M9
+=============================  ============================================
 
 
-2 Clocks and resets
-===================
+2 Pins
+======
+
+The pins are placed by edge as listed below. The hand-off LEF gives the
+position and layer of every pin.
+
+=======  ==========================================  ====  ==========  =============================
+Edge     Ports                                       Pins  Layers      Position
+=======  ==========================================  ====  ==========  =============================
+West     ``s_axis_*``                                131   M4 or M6    middle band, facing the FFT
+East     ``m_grid_*``, ``m_est_*``                   206   M4 or M6    middle band
+North    ``apb_p*``, ``apb_clk``, ``apb_rst_n``      83    M5 or M7    gap between the SRAM pairs
+South    ``clk``, ``rst_n``, ``scan_en``             3     M5 or M7    mid-south
+South    ``scan_in[12]``, ``scan_out[12]``           2     M5 or M7    beside ``clk``
+South    ``scan_in[11:0]``, ``scan_out[11:0]``       24    M5 or M7    one pair under each chain's
+                                                                       twelfth of the width
+=======  ==========================================  ====  ==========  =============================
+
+The middle band is the core height less the two SRAM rows of 84 um, with 1 um
+kept clear of each row. The abstract blocks M1 to M7 over the whole outline.
+M8 and M9 carry only the supply straps (section 7), so the top may route its
+own M8 and M9 across the block between them.
+
+
+3 Clocks
+========
 
 ``clk`` (941 ps) is the clock of the FFT and the equalizer interfaces, and all
 three stream interfaces are synchronous to it. ``apb_clk`` (5 ns) has no phase
 relation to ``clk``. Both clocks must run while their resets are asserted,
-because all flops in the block have a synchronous reset.
+because all flops in the block have a synchronous reset. The block's
+constraints use the uncertainties below, with 5% OCV on cells and nets and
+10% on the SRAMs.
 
-``rst_n`` and ``apb_rst_n`` may be asserted asynchronously. Each must stay low
-for at least four cycles of its clock. The block synchronises both edges
-internally, so a shorter pulse may be missed. At power-up both resets are
-asserted together.
+=============  ========  ==========  =========  ===========
+Clock          Period    Setup       Hold       Shift mode
+=============  ========  ==========  =========  ===========
+``clk``        941 ps    28 ps       8 ps       10 ns
+``apb_clk``    5 ns      150 ps      8 ps       10 ns
+=============  ========  ==========  =========  ===========
 
-The output consumers must share ``rst_n``. A compute reset alone cuts an open
-output packet without TLAST, and a consumer that is not reset with the block
-would join the cut packet to the next one. The FFT should share ``rst_n`` as
-well. If it keeps sending after a compute reset, the rest of its open packet
-is taken as a new packet, which the block discards while ENABLE is 0 after the
-reset. After a compute reset, software must apply the configuration again, and
-STATUS.CORE_RESET shows that this is needed. ``apb_rst_n`` may be asserted
-alone, and the compute domain then keeps running on its active configuration.
-The CRSIC Interface, section 8, gives the full behaviour of each reset.
+The insertion delay of each clock is counted from an ideal edge at the block's
+pin to the register clock pins. Its mean, earliest and latest values and the
+largest clock-pin slew are given for each corner in section 12. The top must
+balance the registers that exchange data with the block to the arrival at the
+block's clock pin plus the mean insertion delay, because the port budgets of
+section 5 count from that point. The Liberty models give the tree's range as
+the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, and
+the hand-off SDC of each corner repeats the mean in its header.
 
 
-3 Port timing
+4 Resets
+========
+
+``rst_n`` resets the compute domain and ``apb_rst_n`` the APB domain. Both are
+active low and may be asserted asynchronously. Each passes through a two-flop
+synchroniser of its domain, so the internal reset takes effect 2 to 3 cycles
+after the input falls and ends 2 to 3 cycles after it rises. Each input must
+stay low for at least four cycles of its clock while that clock runs, which is
+3.8 ns for ``rst_n`` and 20 ns for ``apb_rst_n``. A shorter pulse may be
+missed. The path from each reset pin to its synchroniser is bounded at 941 ps.
+
+The sequences are listed below. The CRSIC Interface, section 8, gives the full
+behaviour of each reset.
+
+=====================  ==================================================  ==========================================
+Case                   Sequence                                            Result
+=====================  ==================================================  ==========================================
+Power-up, both         Assert both together with both clocks running.      Both domains at their reset values,
+                       Release them in either order. Software writes       ENABLE = 0 until the first apply.
+                       the configuration and APPLY once ``apb_rst_n``
+                       has ended.
+Compute reset alone    Assert ``rst_n`` with the output consumers and      Open packets are cut without TLAST, and
+                       the FFT. Software applies the configuration         the active configuration returns to its
+                       again after the release.                            defaults. STATUS.CORE_RESET shows that an
+                                                                           apply is needed.
+APB reset alone        Assert ``apb_rst_n``.                               Registers return to their reset values.
+                                                                           The compute domain keeps running on its
+                                                                           active configuration.
+=====================  ==================================================  ==========================================
+
+The output consumers must share ``rst_n``. A compute reset cuts an open output
+packet without TLAST, and a consumer that is not reset with the block would
+join the cut packet to the next one. The FFT should share ``rst_n`` as well.
+If it keeps sending after a compute reset, the rest of its open packet is
+taken as a new packet, which the block discards while ENABLE is 0.
+``s_axis_tready`` rises 2 to 3 cycles after ``rst_n`` rises. An apply that is
+still pending when ``rst_n`` ends is taken after the reset (CRSIC Interface,
+section 9).
+
+
+5 Port timing
 =============
 
 The port budgets are the specification's and are derived in the CRSIC
-Specification, section 7.4. The outside of each interface must meet the delays
-below, counted from the mean clock arrival at the block's port registers. The
-hand-off timing views give the block's share.
+Specification, section 7.4. Each is the delay that the outside of an interface
+may take, counted from the mean clock arrival at the block's port registers.
+The minimum outside delay is 0 on every port. The block's share is the period
+less the outside delay and the setup uncertainty. The budgets are listed below.
 
-====================================  ==========================================
-Interface                             Outside delay, inputs and outputs
-====================================  ==========================================
-Ingest from the FFT (``s_axis_*``)    376 ps
-Cleaned grid (``m_grid_*``)           470 ps
-Estimates (``m_est_*``)               423 ps
-Registers (``apb_p*``)                2.5 ns
-Scan ports in ``func``                40% of the period, 376 ps on ``clk`` and
-                                      2 ns on ``apb_clk`` for the APB chain
-All ports in ``shift``                40% of the 10 ns shift period
-====================================  ==========================================
+===================================  =========  ==============  ============
+Ports                                Clock      Outside delay   Block share
+===================================  =========  ==============  ============
+``s_axis_*`` in, ``s_axis_tready``   ``clk``    376 ps          537 ps
+``m_grid_*`` out, ``m_grid_tready``  ``clk``    470 ps          443 ps
+``m_est_*`` out, ``m_est_tready``    ``clk``    423 ps          490 ps
+``apb_p*``                           apb_clk    2.5 ns          2.35 ns
+``scan_*`` of chains 0 to 11,        ``clk``    376 ps          537 ps
+``scan_en`` in ``func``
+``scan_*`` of chain 12 in ``func``   apb_clk    2 ns            2.85 ns
+All ports in ``shift``               both       4 ns            5.85 ns or
+                                                                more
+===================================  =========  ==============  ============
 
-The TREADY inputs and outputs have the budgets of their streams' data, and
-``scan_en`` counts against ``clk``. The block's timing assumes a
-``BUFx4_ASAP7_75t_L`` driver on each input and a 10 fF load on each output,
-except 4 fF on the ``s_axis_*`` ports.
+The block is signed off with a ``BUFx4_ASAP7_75t_L`` driver on each input and
+a 10 fF load on each output, except 4 fF on the ``s_axis_*`` ports. The paths
+from ``scan_en`` to the APB domain are bounded at 2 ns instead, because the two
+clocks have no common edge.
+
+In the Liberty models every arc counts from an ideal edge at the clock pin.
+With L the mean insertion delay of the port's clock at the corner (section 12)
+and S the block share above, the models meet the budgets when their figures
+stay within the limits below.
+
+========================  ========================================  =======================
+Arc in the Liberty        Limit                                     Worst figure
+========================  ========================================  =======================
+Setup at an input         at most S - L, at SS                      (release run)
+Hold at an input          at most L - 8 ps, at FF                   (release run)
+Clock to output, late     at most S + L, at SS                      (release run)
+Clock to output, early    at least L + 8 ps, at FF                  (release run)
+========================  ========================================  =======================
 
 
-4 Output streams
+6 Output streams
 ================
 
 Both output streams are fed by one sweep, and each has a buffer of K = 11
 beats (CRSIC Interface, section 3.3). While one stream is stalled, the other
-delivers at most K beats ahead of it and then waits. The equalizer must
-therefore accept beats on each stream without waiting for more than K beats of
-progress on the other. A consumer that holds ``m_grid_tready`` low until it
-has seen ``m_est_tlast`` hangs the block. The equalizer's conformance to this
-rule is not yet confirmed.
+delivers at most K beats ahead of it and then waits.
+
+The equalizer must accept beats on each output stream without waiting for
+more than 11 beats of progress on the other stream. This is a condition of
+use of the block. A consumer that holds ``m_grid_tready`` low until it has
+seen ``m_est_tlast``, or ``m_est_tready`` low until it has seen
+``m_grid_tlast``, hangs the block.
 
 
-5 Power
+7 Power
 =======
 
-The supply pins ``VDD`` and ``VSS`` are straps on M8 and M9 across the whole
-block, and the top's grid connects to them on M9. The block has one supply and
-no power domain. Its static IR-drop limit is 2% per rail, counted from the
-block's pins with each SRAM at 2.0 mW (CRSIC Specification, section 11). The
-drop of the top's grid down to these pins adds to the block's drop, so the
-modem's IR budget must share the drop between the two levels.
+The block has one supply and no power domain. ``VDD`` and ``VSS`` are straps
+1.6 um wide at a pitch of 21.6 um for each net, horizontal on M8 and vertical
+on M9, across the whole block. The top's grid connects to the M9 straps, whose
+positions are in the hand-off LEF. The block's own grid runs from these straps
+down through M7, M6 and M5 straps to the M1 and M2 rails, and M5 straps over
+each SRAM join its M4 rails.
+
+The specification's static IR-drop limit is 2% of the supply per rail,
+counted from the block's pins with each SRAM at 2.0 mW (CRSIC Specification,
+section 11). The chip's budget is 2% per rail as well, and the drop of the
+top's grid down to the block's pins adds to the block's own. Section 12 gives
+the block's drop as a share of the chip's 2%, and the top's grid must keep its
+drop within the rest.
 
 
-6 Pins
+8 Scan
 ======
 
-The pins are placed by edge as listed below. Exact positions and layers are in
-the hand-off LEF.
+The block has full scan with 13 chains of at most 800 flops. The chains are
+hooked up as shown below.
 
-=======  ==================================================  ======================
-Edge     Pins                                                Placement
-=======  ==================================================  ======================
-West     ``s_axis_*``                                        middle band, facing
-                                                             the FFT
-East     ``m_grid_*``, ``m_est_*``                           middle band
-North    ``apb_*``, ``apb_clk``, ``apb_rst_n``               centre gap
-South    ``clk``, ``rst_n``, ``scan_en``                     mid-south
-South    ``scan_in``, ``scan_out`` of the APB chain          beside ``clk``
-South    ``scan_in``, ``scan_out`` of the compute chains     one pair under each
-                                                             chain's column
-=======  ==================================================  ======================
+=================  =====================================  ===========  ===============
+Chain              Ports                                  Clock        Flops
+=================  =====================================  ===========  ===============
+0 to 11            ``scan_in[i]``, ``scan_out[i]``        ``clk``      (release run)
+12                 ``scan_in[12]``, ``scan_out[12]``      ``apb_clk``  (release run)
+=================  =====================================  ===========  ===============
 
-Signal pins are on M4 to M7, and no signal of the block is routed above M7.
+The test controller pulses both clocks during shift. Shift runs at 100 MHz
+with ``scan_en`` at 1, which also opens every clock gate, and ``scan_en`` must
+be 0 in functional mode. Each flop in a chain inverts the shifted data, so the
+pattern tool must take the chain lengths and the inversions from the stitched
+netlist.
 
-
-7 Scan
-======
-
-The block has full scan with 13 chains of at most 800 flops. The 12 compute
-chains (``scan_in[11:0]``, ``scan_out[11:0]``) are clocked by ``clk``, and the
-last chain (``scan_in[12]``, ``scan_out[12]``) holds the APB domain on
-``apb_clk``, so the test controller pulses both clocks during shift. In the
-placement run the compute chains hold 772 or 773 flops and the APB chain 153
-(run record *Placement runs of the crsic block*, section 1). Shift runs at
-100 MHz with ``scan_en`` at 1, which also opens all clock gates. ``scan_en``
-must be 0 in functional mode. Each flop in a chain inverts the
-shifted data, so the pattern tool must take the chain lengths from the
-stitched netlist.
+The ``shift`` mode is constrained with both clocks at 10 ns, ``scan_en`` held
+at 1 by case analysis and an outside delay of 4 ns on every port, counted
+like the functional budgets from the mean clock arrival. In ``func``,
+``scan_en`` and the scan ports of chains 0 to 11 count against ``clk`` and
+those of chain 12 against ``apb_clk`` (section 5).
 
 
-8 Hand-off views
-================
+9 Spare cells
+=============
 
-``make views`` builds the hand-off views, with the flow stages they depend
-on, and writes them to ``build/views/``. The views are listed below.
+Spare cells are left in the block for metal-only ECOs. They take about 0.5%
+of the cells, are named ``spare_*`` and have their inputs tied off. The mix
+is listed below.
 
-=========================  ===================================================
-View                       Content
-=========================  ===================================================
-GDS                        routed layout (``crsic.gds``)
-LEF                        abstract with pins, obstructions and supply straps
-                           (``crsic.lef``)
-Liberty                    timing models of the routed block at the slow and
-                           fast corners (``crsic_slow.lib``, ``crsic_fast.lib``)
-Netlist                    final Verilog netlist with scan (``crsic.v``)
-SPEF                       extracted parasitics of the routed block
-                           (``crsic.spef``)
-SDC                        constraints of the modes ``func`` and ``shift``
-                           (``crsic_func.sdc``, ``crsic_shift.sdc``)
-=========================  ===================================================
+=========  ===============  =================================
+Function   Count            Drive strengths
+=========  ===============  =================================
+INV        (release run)    (release run)
+BUF        (release run)    (release run)
+NAND2      (release run)    (release run)
+NOR2       (release run)    (release run)
+AOI22      (release run)    (release run)
+OAI22      (release run)    (release run)
+Total      (release run)
+=========  ===============  =================================
 
-The figures measured so far are kept in the run records.
+
+10 Hand-off views
+=================
+
+``make views`` writes the views below to ``build/views/`` from the database
+that sign-off judges. The file ``manifest.txt`` in the same folder names that
+database with its checksum, the commit, and the checksum of each view. Each
+hand-off SDC names its database and commit in its header as well.
+
+==========================  ======================================================
+View                        Content
+==========================  ======================================================
+``crsic.gds``               routed layout
+``crsic.lef``               abstract with pins, obstructions on M1 to M7 and the
+                            supply straps on M8 and M9
+``crsic.v``                 final netlist without the physical-only cells
+                            (fillers, taps, decaps), tie cells kept
+``crsic_physical.v``        final netlist with every cell and the supply
+                            connections
+``crsic_SS.spef``,          extracted parasitics at each corner
+``crsic_TT.spef``,
+``crsic_FF.spef``
+``crsic_SS.lib``,           timing models at each corner, clock arcs counted
+``crsic_TT.lib``,           from an ideal edge at the clock pins
+``crsic_FF.lib``
+``crsic_func_SS.sdc``,      constraints of the modes ``func`` and ``shift`` at
+``crsic_shift_SS.sdc``,     each corner
+and so on for TT and FF
+==========================  ======================================================
+
+The hand-off SDCs stand alone. The flow's SDC refers its port delays to the
+register nearest the mean clock arrival, which it finds on the routed tree.
+The hand-off copy gives that register's arrival at its corner as numbers,
+with the late arrival in the ``-max`` delays and the early one in the ``-min``
+delays, so it gives the same slack at every port. It keeps the input drivers
+and output loads of section 5.
+
+``make views`` reads every view back. The abstract and the physical netlist
+are read by openroad and compared with the database. The timing models are
+read by sta, where the clock-to-output of each arc must fall from SS to TT to
+FF and the clock tree paths must equal the tree's latency from an ideal pin.
+Each SDC is read by sta on the logic netlist with its SPEF, where it must
+match every object and give each port the slack of the flow's SDC.
+
+
+11 Limits of the models
+=======================
+
+The views carry the following limits.
+
+* The SRAM has only a typical view, which every corner uses with a 10%
+  derate. Figures of paths to and from the SRAMs are estimates.
+* The kit's extraction rules hold one RC model, so the three SPEF files are
+  the same.
+* The timing models are written from the ``func`` constraints, one corner at
+  a time and without input drivers. They contain the block's derates (5% on
+  cells and nets, 10% on the SRAMs), so the top must not derate the ``crsic``
+  cell again. The ``shift`` mode has no model and is timed on the netlist with
+  its SPEF and SDC.
+* Setup and hold at the inputs are single values for an ideal edge at the
+  pin, and do not follow the slew that the top delivers.
+* The kit's clock-gate models carry a ``when`` condition on the clock arc, so
+  OpenSTA passes no clock edge through a gate whose enable or test enable is
+  held at 1. With them, ``shift`` leaves every gated register untimed. The
+  views are made and checked with copies of the sequential libraries without
+  that condition, and the top's ``shift`` timing needs the same.
+
+
+12 Figures per corner
+=====================
+
+The figures below come from the release run of the final outline. The timing
+figures of each mode and corner are listed below.
+
+=====  ======  ===============  ===============  ===============  ===============  ==================
+Mode   Corner  Setup WNS        Setup TNS        Hold WNS         Hold TNS         Port-register skew
+=====  ======  ===============  ===============  ===============  ===============  ==================
+func   SS      (release run)    (release run)    (release run)    (release run)    (release run)
+func   TT      (release run)    (release run)    (release run)    (release run)    (release run)
+func   FF      (release run)    (release run)    (release run)    (release run)    (release run)
+shift  SS      (release run)    (release run)    (release run)    (release run)    (release run)
+shift  TT      (release run)    (release run)    (release run)    (release run)    (release run)
+shift  FF      (release run)    (release run)    (release run)    (release run)    (release run)
+=====  ======  ===============  ===============  ===============  ===============  ==================
+
+The clock insertion delays from the block's pins and the largest slew at a
+register clock pin are listed below.
+
+=============  ======  ===============  ===============  ===============  ===============
+Clock          Corner  Mean             Earliest         Latest           Clock-pin slew
+=============  ======  ===============  ===============  ===============  ===============
+``clk``        SS      (release run)    (release run)    (release run)    (release run)
+``clk``        TT      (release run)    (release run)    (release run)    (release run)
+``clk``        FF      (release run)    (release run)    (release run)    (release run)
+``apb_clk``    SS      (release run)    (release run)    (release run)    (release run)
+``apb_clk``    TT      (release run)    (release run)    (release run)    (release run)
+``apb_clk``    FF      (release run)    (release run)    (release run)    (release run)
+=============  ======  ===============  ===============  ===============  ===============
+
+Power at full load (back-to-back symbols at four passes) and at idle, and the
+static IR drop of each rail with its share of the chip's 2%, are listed below.
+
+======  ===============  ===============  ===============  ===============  ===============  ===============
+Corner  Power, full      Power, idle      Drop, VDD        Share of 2%      Drop, VSS        Share of 2%
+======  ===============  ===============  ===============  ===============  ===============  ===============
+SS      (release run)    (release run)    (release run)    (release run)    (release run)    (release run)
+TT      (release run)    (release run)    (release run)    (release run)    (release run)    (release run)
+FF      (release run)    (release run)    (release run)    (release run)    (release run)    (release run)
+======  ===============  ===============  ===============  ===============  ===============  ===============
+
+The size of the routed block is listed below.
+
+==========================  ===============
+Item                        Value
+==========================  ===============
+Placed cells                (release run)
+Standard-cell area          (release run)
+Macro area                  (release run)
+Utilisation                 (release run)
+==========================  ===============
