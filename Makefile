@@ -31,7 +31,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 .PHONY: all synth floorplan gpl place cts route eco final views views-bad image image-route clock-report clock-report-bad ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
         check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
-        signoff bench clean FORCE
+        signoff bench bench-long bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -335,6 +335,36 @@ bench:
 	signoff run signoff/crsic.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 ci: bench ci-flow
+
+# -----------------------------------------------------------------------------
+# Bench runs outside sign-off
+# -----------------------------------------------------------------------------
+
+# Too long or too slow to build for CI (run record *Verification runs outside
+# sign-off*). Each bad companion passes only on the verdict of the bench or
+# its monitor on a patched copy of the RTL, never on a crash. Run them
+# without -j, since each build already uses two jobs.
+BENCH_DIR ?= $(CURDIR)/build/bench
+BENCH_RUN  = BENCH_BUILD=$(BENCH_DIR) tb/run_bench.sh
+CDC_SEEDS  = 1 2 3 4 5 6 7 8 9 10 11 12
+
+bench-long: bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad
+
+bench-jitter:
+	$(BENCH_RUN) --jitter --seeds "$(CDC_SEEDS)" registers core_reset apb_reset apply_race framing workload
+
+bench-symbols:
+	$(BENCH_RUN) --optimise --timeout 900 --plusargs "+watchdog_us=20000" symbols_wrap
+
+bench-symbols-bad:
+	$(BENCH_RUN) --patch tests/cases/apb_prdata13_stuck.patch --expect-fail --timeout 600 \
+	  --plusargs "+symbols=8200 +watchdog_us=20000" symbols_wrap
+
+bench-guard:
+	$(BENCH_RUN) --guard --design
+
+bench-guard-bad:
+	$(BENCH_RUN) --guard --patch tests/cases/sequencer_early_backward.patch --expect-fail registers
 
 # -----------------------------------------------------------------------------
 # Project checks on the final netlist and database

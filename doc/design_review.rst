@@ -164,8 +164,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - Each stream has its own buffer of 11 beats, and a group is issued
        only while both buffers have room. The interface states the largest
        lead, K = 11 beats, and that neither TREADY may wait for progress on
-       the other stream beyond it. The integration notes require the
-       equalizer to accept this, and its conformance is not yet confirmed.
+       the other stream beyond it. The integration notes state this as a
+       condition of use on the equalizer.
      - ``grid_stall``, ``est_stall`` (the free stream delivers exactly 11
        beats)
    * - C
@@ -178,6 +178,33 @@ The findings, their fixes and the tests that cover them are listed below.
      - ``framing`` (a packet at ENABLE = 0), ``core_reset`` (packet
        discarded after the reset), ``apply_race`` (binding at the first
        beat)
+   * - V1
+     - low
+     - A simulation-only delay branch in ``crsic_sync`` that decided again at
+       every edge held a bit late for any number of cycles, where a
+       metastable first flop resolves within one. 4 of 48 delayed runs then
+       failed bounds of the interface, and its ``$urandom_range`` failed the
+       sign-off design check.
+     - The delay model is a testbench file that replaces ``crsic_sync`` in
+       the delayed runs and holds a changing bit at most one cycle. The RTL
+       file is that of the freeze.
+     - ``make bench-jitter``, sign-off ``design``
+   * - V2
+     - low
+     - Bit 13 of ``apb_prdata`` stuck at 0 (sign-off mutant 29) passes every
+       sign-off run, because none counts 8,192 symbols.
+     - The run ``symbols_wrap`` counts 65,540 symbol errors and compares
+       SYMBOLS at 261 points, across 8,192 and the wrap at 65,536.
+     - ``make bench-symbols``, ``make bench-symbols-bad`` (mutant caught at
+       8,192)
+   * - V3
+     - low
+     - The guard on the lanes' backward flag in ``crsic_sequencer`` can be
+       removed without any run failing.
+     - None in the RTL. The guard acts only while the lanes' last two stages
+       are empty (CRSIC Specification, section 6), and a monitor checks this
+       in every run.
+     - ``make bench-guard``, ``make bench-guard-bad``
 
 
 3 Checked without a fault
@@ -221,10 +248,11 @@ The design has changed in the ways listed below since the review.
      - 9,267 ``clk`` flops and 153 ``apb_clk`` flops (run record *Placement
        runs of the crsic block*, section 1)
      - 12 compute chains and one APB chain replace ten and one.
-   * - Core of 154.656 by 232.200 um, not yet fixed.
-     - Placement run, 54.2% utilisation after placement (same record,
-       section 1)
-     - Replaces the outline of 150 by 225 um.
+   * - Core of 159.138 by 238.950 um, fixed at RTL freeze.
+     - Routed area of the frozen RTL at 54% and 3:2 (CRSIC Specification,
+       section 12.1)
+     - Replaces the outline of 150 by 225 um and the placement run's
+       154.656 by 232.200 um.
    * - The SRAM clock branch 50 ps ahead of the registers is not built.
      - Clock tree run (same record, section 5)
      - The SRAM read and write paths assume the branch, so their margins

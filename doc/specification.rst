@@ -330,6 +330,21 @@ active lanes at p, and then each lane's X from Y(pos) - S(pos) + R. The
 120-bit grid word and the 256-bit estimate words fan out to all lanes, so they
 are registered before the network.
 
+The lanes take a backward flag from the sequencer, which selects their output
+stage and the damped value. It rises in the cycle after the first group of a
+backward sweep reaches the lanes and falls one cycle after the sweep ends.
+Without this guard it would rise in the second cycle of the sweep. The guard
+never changes an output. A backward sweep starts only when the last group of
+the forward sweep leaves the lanes, and no group follows that one, because a
+forward sweep issues its 200 groups in consecutive cycles. The first backward
+group enters the lanes in the fifth cycle of the sweep and reaches their last
+two stages in the eighth. The two forms of the flag differ only in the second
+to fifth cycles, and a lane's output depends on the flag only through a group
+in its last two stages, in the same or the next cycle. No test can therefore
+fail without the guard, and a testbench monitor checks in every run that it
+acts only on empty lanes (run record *Verification runs outside sign-off*,
+section 3).
+
 
 7 Clocks and timing
 ===================
@@ -448,6 +463,15 @@ staging copy is taken at the ``clk`` edge after the synchronised request is
 seen, which is at least two ``clk`` periods after the request was first
 sampled. A bound of one ``clk`` period on the shadow's paths therefore
 guarantees that a settled shadow is copied.
+
+The bounds that the CRSIC Interface gives for these crossings (the staging
+copy two to four ``clk`` cycles after the APPLY write, STATUS within six
+``apb_clk`` cycles of an event, BUSY within three) allow one extra cycle in
+each synchroniser, in which a metastable first flop resolves. A bit cannot be
+held longer, because its input has settled by the next edge. The testbench
+checks the bounds with a model of ``crsic_sync`` in which a changing bit is
+taken one cycle late at random, never twice in a row (run record
+*Verification runs outside sign-off*, section 1).
 
 
 8 Resets

@@ -2,8 +2,8 @@
 # global_place.tcl  Scan chains and spare gates after global placement
 # =============================================================================
 
+# Port and scan buffers have no supply nets yet.
 source $::env(FLOW_DIR)/scan_stitch.tcl
-source $::env(FLOW_DIR)/spares.tcl
-
-# Port, scan and spare cells have no supply nets yet.
 global_connect
+
+source $::env(FLOW_DIR)/spares.tcl

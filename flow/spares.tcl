@@ -62,7 +62,9 @@ proc near_macro {macros x y margin} {
 # -----------------------------------------------------------------------------
 
 # The gates are placed side by side from the grid point and left to the
-# legaliser. dont_touch keeps repair from removing or resizing them.
+# legaliser.
+set spares   {}
+set tie_nets {}
 set groups 0
 set gates  0
 for {set column 0} {$column < $columns} {incr column} {
@@ -79,7 +81,7 @@ for {set column 0} {$column < $columns} {incr column} {
     [$tie findITerm L] connect $tie_net
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
-    $tie setDoNotTouch 1
+    lappend spares $tie
     set offset [[$tie getMaster] getWidth]
 
     foreach {kind name} $kinds {
@@ -92,14 +94,28 @@ for {set column 0} {$column < $columns} {incr column} {
       }
       $inst setLocation [expr {$x + $offset}] $y
       $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
+      lappend spares $inst
       set offset [expr {$offset + [$master getWidth]}]
       incr gates
     }
-    $tie_net setDoNotTouch 1
+    lappend tie_nets $tie_net
     incr groups
   }
 }
 
 puts "Spares: $groups groups, $gates gates and $groups tie cells, grid\
       [format %.1f [expr {$pitch_x / $dbu}]] x [format %.1f [expr {$pitch_y / $dbu}]] um"
+
+# -----------------------------------------------------------------------------
+# Supplies and protection
+# -----------------------------------------------------------------------------
+
+# dont_touch keeps repair from removing or resizing the spares. It also
+# stops global_connect on their supply pins, so it is set afterwards.
+global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}

@@ -234,8 +234,11 @@ module crsic_tb;
   endfunction
 
   initial begin : watchdog
-    #(real'(WATCHDOG_US) * 1000.0);
-    fatal($sformatf("watchdog expired after %0d us", WATCHDOG_US));
+    int limit_us;
+    limit_us = WATCHDOG_US;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(real'(limit_us) * 1000.0);
+    fatal($sformatf("watchdog expired after %0d us", limit_us));
   end
 
   // ---------------------------------------------------------------------------
@@ -1862,6 +1865,57 @@ module crsic_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: SYMBOLS across its wrap
+  // ---------------------------------------------------------------------------
+
+  // Symbol errors run the output sweep only, so they are the shortest symbols.
+  // The symbol bookkeeping holds MAX_SYMBOLS entries and is reused after each
+  // batch, once every output of the batch has been compared.
+  function automatic bit symbols_checkpoint(input int count);
+    return count % 256 == 0 || count inside {8191, 8193, 65535, 65537};
+  endfunction
+
+  task automatic test_symbols_wrap();
+    int          r;
+    int          total;
+    int          sent;
+    int          batch;
+    int          seq;
+    logic [7:0]  tuser;
+    logic [31:0] value;
+
+    total = 65540;
+    void'($value$plusargs("symbols=%d", total));
+    r = quick_record();
+    ensure_config(rec_cfg(r));
+    tuser      = rec_tuser(r);
+    tuser[7:5] = 3'd2;
+
+    sent = 0;
+    while (sent < total) begin
+      batch = 0;
+      do begin
+        seq = expect_symbol(r, NO_RECORD, tuser, 1'b1);
+        queue_packet(r, seq, GROUPS, GROUPS - 1, tuser, 0);
+        sent++;
+        batch++;
+      end while (!symbols_checkpoint(sent) && sent < total);
+      wait_ingest_idle(400 * batch);
+      wait_outputs();
+      symbols_counted = sent;
+      check_symbols($sformatf("symbols wrap at %0d symbols", sent));
+      if (sent % 8192 == 0 || sent inside {8191, 8193, 65535, 65537} || sent == total) begin
+        reg_read(REG_SYMBOLS, value);
+        $display("symbols wrap: %0d symbols sent, SYMBOLS reads %0d (0x%04h)", sent, value, value);
+      end
+
+      symbols_expected = 0;
+      next_symbol      = '{0, 0};
+    end
+    check_errors(1'b0, 1'b1, "symbols wrap");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -1904,6 +1958,7 @@ module crsic_tb;
       "core_reset":   test_core_reset();
       "apb_reset":    test_apb_reset();
       "apply_race":   test_apply_race();
+      "symbols_wrap": test_symbols_wrap();
       default:        fatal($sformatf("unknown test %s", test));
     endcase
     finish_run();
