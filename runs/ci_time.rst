@@ -1,0 +1,43 @@
+Time of the CI run
+==================
+
+The CI run (``make -k -j2 ci THREADS=4``, called by .ci/run) has two
+branches that run side by side: the sign-off bench items and the flow
+through global placement with its checks. Its aim is 20 minutes.
+
+1. Measured parts
+-----------------
+
+Each part was timed on a fresh clone of commit 994cf61 with an empty build
+folder, at four threads, as CI runs them. The machine ran a twelve-thread
+placement run of the same block and a clock tree run at the same time, so
+the times are upper bounds. The bench branch failed its design item at that
+commit (a system task in the synchroniser wrapper, since removed), which
+does not change its time.
+
+============================================  =========  ==========
+Part                                          Time (s)   Branch
+============================================  =========  ==========
+``signoff run --only lock,design,bench,``     516        bench
+``coverage,mutants``
+Synthesis                                     104        flow
+Floorplan, scan swap, power grid              72         flow
+Global placement, scan stitching, spares      412        flow
+``check-placed`` and its bad input            33         flow
+``signoff run --early``                       64         flow
+``check-floorplan`` and its bad input         18         flow
+Whole run (the longer branch)                 703        \-
+============================================  =========  ==========
+
+The flow branch (703 s) is the longer one. Inside the bench branch, the
+bench takes about 358 s, coverage 407 s and mutants 514 s, measured from
+the start of the sign-off run, since the command runs them side by side.
+
+2. Result
+---------
+
+The run takes 11.7 minutes against the aim of 20, with every required
+check in it (lock, design, bench, mutants, coverage, the flow through
+global placement, the early sign-off run, and the floorplan and scan
+checks). Nothing was dropped. The earlier figure of 23 to 34 minutes was
+measured with a routing run beside it.
