@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan gpl place cts route eco final views views-bad image image-route clock-report clock-report-bad ci ci-flow check-placed check-placed-bad early \
+.PHONY: all synth floorplan gpl place cts route eco final views views-bad image image-route clock-report clock-report-bad clock-tree-report-bad ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
         check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
         signoff bench bench-long bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad clean FORCE
@@ -44,7 +44,8 @@ INPUTS_floorplan = $(STAMPS)/synth.hash flow/crsic_func.sdc flow/floorplan.tcl f
                    flow/scan_swap.tcl flow/pdn.tcl
 INPUTS_gpl       = $(STAMPS)/floorplan.hash flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl
 INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
-INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl
+INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl \
+                   flow/clock_sram.tcl flow/clock_report.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl
 INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/crsic_func.sdc
 INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
@@ -100,8 +101,19 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/gpl.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# The tree is reported at TT, SS and FF on placement estimates, and the
+# flow stops when a register clock pin is slower than 50 ps at TT.
+CLOCK_TREE = CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_SDC=flow/crsic_func.sdc CLOCK_SPEF=
+
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
+	@mkdir -p $(CHECK_LOGS)
+	CLOCK_LIBS="$(CLOCK_LIBS_TT)" $(CLOCK_TREE) CLOCK_CORNER=TT \
+	  $(OPENROAD) -exit flow/clock_report.tcl 2>&1 | tee $(CHECK_LOGS)/clock_tree_tt.log
+	CLOCK_LIBS="$(CLOCK_LIBS_SS)" $(CLOCK_TREE) CLOCK_CORNER=SS \
+	  $(OPENROAD) -exit flow/clock_report.tcl 2>&1 | tee $(CHECK_LOGS)/clock_tree_ss.log
+	CLOCK_LIBS="$(CLOCK_LIBS_FF)" $(CLOCK_TREE) CLOCK_CORNER=FF \
+	  $(OPENROAD) -exit flow/clock_report.tcl 2>&1 | tee $(CHECK_LOGS)/clock_tree_ff.log
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
@@ -283,6 +295,8 @@ CLOCK_LIBS_SS = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/l
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 CLOCK_LIBS_FF = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_FF_*.lib*)) \
                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+CLOCK_LIBS_TT = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_*.lib*)) \
+                $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 clock-report: $(STAMPS)/final.done
 	@mkdir -p $(CHECK_LOGS)
@@ -292,6 +306,13 @@ clock-report: $(STAMPS)/final.done
 	CLOCK_LIBS="$(CLOCK_LIBS_FF)" CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SDC=flow/crsic_func.sdc \
 	  CLOCK_SPEF=$(RESULTS)/6_final.spef CLOCK_CORNER=FF \
 	  $(OPENROAD) -exit flow/clock_report.tcl 2>&1 | tee $(CHECK_LOGS)/clock_report_ff.log
+
+# The slew limit lowered to 5 ps must fail the tree report.
+clock-tree-report-bad: $(STAMPS)/cts.done
+	@mkdir -p $(CHECK_LOGS)
+	! CLOCK_LIBS="$(CLOCK_LIBS_TT)" $(CLOCK_TREE) CLOCK_CORNER=TT CLOCK_SLEW_LIMIT_PS=5 \
+	  $(OPENROAD) -exit flow/clock_report.tcl > $(CHECK_LOGS)/clock_tree_bad.log 2>&1
+	grep "^FAIL  register clock pin slew" $(CHECK_LOGS)/clock_tree_bad.log
 
 clock-report-bad: $(STAMPS)/place.done
 	@mkdir -p $(CHECK_LOGS)
@@ -374,7 +395,7 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_ODB     = $(RESULTS)/6_final.odb
 CHECK_LOGS    = $(BUILD)/checks
 
-checks: clock-report clock-report-bad check-xcheck check-xcheck-bad check-gating check-gating-bad check-vt-mix check-vt-mix-bad \
+checks: clock-report clock-report-bad clock-tree-report-bad check-xcheck check-xcheck-bad check-gating check-gating-bad check-vt-mix check-vt-mix-bad \
         check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad
 
 check-xcheck:

@@ -12,18 +12,19 @@ set ::clock_tree_built 1
 read_sdc $::env(CRSIC_SDC)
 
 # -----------------------------------------------------------------------------
-# Branch balance and the SRAM clock branch
+# Leaves, branch balance and the SRAM branch
 # -----------------------------------------------------------------------------
 
-# The clock gates and free registers are moved to the free-clock nets that
-# bring each branch to the largest one, and each SRAM gate to the net that
-# clocks its macro a lead ahead (clock_balance.tcl). The port budgets are
-# read again on the changed tree.
 source [file join [file dirname $::env(CRSIC_SDC)] clock_balance.tcl]
+source [file join [file dirname $::env(CRSIC_SDC)] clock_sram.tcl]
 estimate_parasitics -placement
 ::clock_balance::run
+::clock_sram::run
+detailed_placement
 estimate_parasitics -placement
 read_sdc $::env(CRSIC_SDC)
+::clock_balance::report balanced
+::clock_sram::report
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -32,6 +33,21 @@ read_sdc $::env(CRSIC_SDC)
 # The platform bars SDF* so that synthesis maps plain flops. The scan flops
 # placed since may be resized.
 unset_dont_use [get_lib_cells */SDFH*]
+
+# The tree is balanced and must stay so: repair leaves its buffers alone.
+# The gates stay free, since repair buffers their enable nets, and the
+# platform's dont-use list already keeps them from being resized.
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend tree_cells $inst
+    }
+  }
+}
 
 estimate_parasitics -placement
 repair_timing_helper -setup
@@ -45,12 +61,15 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells */HB*]
 
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
+
 detailed_placement
 check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
 ::clock_balance::report repaired
+::clock_sram::report
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -4,7 +4,8 @@
 
 # A branch is named by the nearest clock gate upstream of its sinks; sinks
 # reached from the port through buffers alone form the free branch. The
-# report fails when the tree is missing or a sink cannot be traced.
+# report fails when the tree is missing, a sink cannot be traced, or at the
+# typical corner a register clock pin is slower than the slew limit.
 
 set failures 0
 proc fail {message} {
@@ -149,6 +150,77 @@ if {$deepest == 0} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock pin slew and leaf reach
+# -----------------------------------------------------------------------------
+
+# The limit is held at the typical corner only, a little under the
+# specification's 60 ps, because routing adds to the placement estimate.
+set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] ? $::env(CLOCK_SLEW_LIMIT_PS) : 50.0}]
+set slew_worst 0.0
+set slew_pin ""
+set slew_over 0
+dict for {clock pins} $latencies {
+  dict for {pin corners} $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_worst} {
+      set slew_worst $slew
+      set slew_pin [get_full_name $pin]
+    }
+    if {$slew > $slew_limit} { incr slew_over }
+  }
+}
+
+# Distance from each leaf buffer to its farthest sink, centre to centre
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc centre_um {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set leaf_worst 0.0
+set leaf_name ""
+set leaf_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set leaf_sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} continue
+    lappend leaf_sinks [centre_um $load]
+  }
+  if {[llength $leaf_sinks] == 0} continue
+  incr leaf_count
+  lassign [centre_um $inst] bx by
+  foreach point $leaf_sinks {
+    set distance [expr {abs([lindex $point 0] - $bx) + abs([lindex $point 1] - $by)}]
+    if {$distance > $leaf_worst} {
+      set leaf_worst $distance
+      set leaf_name [$inst getName]
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# Registers that a port reaches or that reach a port; scan_en makes every
+# scan flop one of them. Their window is 5% of the period around the mean.
+set port_cells {}
+foreach pin [concat [sta::get_fanout -flat -endpoints_only -from [all_inputs -no_clocks]] \
+                    [sta::get_fanin -flat -startpoints_only -to [all_outputs]]] {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  if {$slash > 0} { dict set port_cells [string range $name 0 [expr {$slash - 1}]] 1 }
+}
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
@@ -213,6 +285,31 @@ if {[llength $macros] > 0} {
 }
 
 puts ""
+puts "Port registers against the mean register arrival of their clock"
+foreach clock [dict keys $latencies] {
+  if {![info exists reg_mean($clock)]} continue
+  set period [get_property [get_clocks $clock] period]
+  set window [expr {0.05 * $period}]
+  set values {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set name [get_full_name [$pin instance]]
+    if {$name in $macro_names || ![dict exists $port_cells $name]} continue
+    lappend values [expr {[lindex [dict values $corners] 0] * 1e12}]
+  }
+  if {[llength $values] == 0} continue
+  lassign [stats $values] lo mean hi
+  set early [expr {$lo - $reg_mean($clock)}]
+  set late [expr {$hi - $reg_mean($clock)}]
+  puts [format "  %-8s %5d registers  min %7.1f  max %7.1f  mean %7.1f ps  (%+.1f %+.1f against the mean, window +-%.1f, margin %.1f)" \
+          $clock [llength $values] $lo $hi $mean $early $late $window [expr {$window - max(-$early, $late)}]]
+}
+
+puts ""
+puts [format "worst register clock pin slew: %.1f ps at %s (limit %.1f ps at TT, %d over)" $slew_worst $slew_pin $slew_limit $slew_over]
+puts [format "farthest leaf buffer: %s, %.1f um to its farthest sink (%d leaf buffers)" $leaf_name $leaf_worst $leaf_count]
+if {$::env(CLOCK_CORNER) eq "TT" && $slew_over > 0} {
+  fail [format "register clock pin slew %.1f ps at %s over the %.1f ps limit (%d pins)" $slew_worst $slew_pin $slew_limit $slew_over]
+}
 puts "tree depth (buffers and inverters, deepest sink): $deepest"
 if {$failures > 0} {
   puts "clock_report: FAIL ($failures)"
