@@ -46,7 +46,7 @@ INPUTS_gpl       = $(STAMPS)/floorplan.hash flow/global_place.tcl flow/scan_stit
 INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
 INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl \
                    flow/clock_sram.tcl flow/clock_report.tcl
-INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl
+INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl flow/scan_enable.tcl
 INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/crsic_func.sdc
 INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
 

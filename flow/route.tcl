@@ -9,3 +9,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2    0.50
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.20
+
+# The early clock gates get a scan_en branch of their own.
+source [file join [file dirname [info script]] scan_enable.tcl]
