@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan gpl place cts route eco final views views-bad image image-route clock-report clock-report-bad clock-tree-report-bad ci ci-flow check-placed check-placed-bad early \
+.PHONY: all synth floorplan gpl place cts route eco eco-report final views views-bad image image-route clock-report clock-report-bad clock-tree-report-bad ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
         check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
         signoff bench bench-long bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad clean FORCE
@@ -47,7 +47,7 @@ INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
 INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl \
                    flow/clock_sram.tcl flow/clock_report.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl flow/scan_enable.tcl
-INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/crsic_func.sdc
+INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/route.tcl flow/scan_enable.tcl flow/crsic_func.sdc
 INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
 
 $(STAMPS)/%.hash: FORCE
@@ -120,26 +120,33 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-# The ECO reads the router's result and writes 5_4_eco2.odb beside it. The
-# final stage does not take it: its second route broke the deck's spacing
-# and minimum-area rules in thousands of places although the router counted
-# no violation.
+# The ECO edits the router's result and routes only the nets that it
+# changed. Extraction runs in sessions of its own, since it rewrites every
+# wire and drops the router's patches, which broke the deck when an ECO
+# database was written after it.
 ECO_LIBS   = $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib, \
                $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 ECO_FILL   = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
-ECO_ENV    = ECO_SPEF=$(RESULTS)/5_4_eco.spef \
-  ECO_LIBS_TYPICAL="$(call ECO_LIBS,TT)" ECO_LIBS_SLOW="$(call ECO_LIBS,SS)" ECO_LIBS_FAST="$(call ECO_LIBS,FF)" \
+ECO_ENV    = ECO_LIBS_TYPICAL="$(call ECO_LIBS,TT)" ECO_LIBS_SLOW="$(call ECO_LIBS,SS)" ECO_LIBS_FAST="$(call ECO_LIBS,FF)" \
   RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FILL_CELLS="$(ECO_FILL)" \
   CRSIC_SDC=$(CURDIR)/flow/crsic_func.sdc
+ECO_LOGS   = $(WORK_HOME)/logs/asap7/crsic/base
+
+# The routed block's figures with its extracted parasitics, and no edit
+eco-report: $(STAMPS)/route.done
+	$(ECO_ENV) ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco0.spef \
+	  $(OPENROAD) -exit flow/eco_extract.tcl > $(ECO_LOGS)/5_4_eco0_rcx.log 2>&1
+	$(ECO_ENV) ECO_ROUND=report ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco0.spef \
+	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco_report.log
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	$(ECO_ENV) ECO_ROUND=1 ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(RESULTS)/5_4_eco1.odb \
-	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/crsic/base/5_4_eco1.log
-	$(ECO_ENV) ECO_ROUND=2 ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_OUT=$(RESULTS)/5_4_eco2.odb \
-	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/asap7/crsic/base/5_4_eco2.log
+	$(ECO_ENV) ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco0.spef \
+	  $(OPENROAD) -exit flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco0_rcx.log
+	$(ECO_ENV) ECO_ROUND=1 ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco0.spef ECO_OUT=$(RESULTS)/5_4_eco1.odb \
+	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco1.log
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done

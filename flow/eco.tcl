@@ -2,15 +2,15 @@
 # eco.tcl  Last fixes on the routed block
 # =============================================================================
 
-# The fixes are chosen on the extracted routed block. Only new and moved
-# cells are legalised, and the block is then routed again from its global
-# routes: an incremental detailed route of the changed nets alone went from
-# 0 to over a million markers in its first pass. Hold is repaired in a
+# The fixes are chosen on the routed block with its extracted parasitics,
+# which eco_extract.tcl writes in a session of its own. Only new and moved
+# cells are legalised, and only the nets whose pins changed or moved lose
+# their wires before the router's incremental pass. Hold is repaired in a
 # second round, on the block extracted after the clock edits.
 
 set clock_slew_ps  50.0
 set skew_window_ps 44.0
-# The extracted block read hold 3.5 ps worse than sign-off on the SRAM inputs.
+# New nets have no parasitics until they are routed.
 set hold_margin_ps 5.0
 set cluster_um     20.0
 
@@ -32,9 +32,14 @@ set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* HB*}]
 source [file join [file dirname [info script]] route.tcl]
 
+# One extraction serves every corner, as at sign-off. Read once without
+# -corner, hold on the SRAM inputs came out 3.5 ps worse than at sign-off.
+foreach corner {typical slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set spef  $::env(ECO_SPEF)
 
 proc um {value} {
   global dbu
@@ -51,15 +56,6 @@ proc driver_of {net} {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   return ""
-}
-
-define_process_corner -ext_model_index 0 X
-
-proc extract {} {
-  global spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
 }
 
 # -----------------------------------------------------------------------------
@@ -215,32 +211,131 @@ proc new_cells {before movable} {
   return $movable
 }
 
-proc reroute {grt} {
+# -----------------------------------------------------------------------------
+# Incremental route
+# -----------------------------------------------------------------------------
+
+# The pins of each signal net, with the place, orientation and master of
+# their cells
+proc net_pins {} {
   global block
-  set count 0
+  set pins [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+                       [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend items [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+proc begin_edits {} {
+  global before_cells before_pins
+  remove_fillers
+  global_route -start_incremental
+  set before_cells [snapshot]
+  set before_pins  [net_pins]
+}
+
+proc unroute {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# The router can stop with DRT-1231 on an untouched net whose pin lost its
+# access beside a new cell. That net loses its wires too, and the route runs
+# again.
+proc detail_route {} {
+  global block
+  set report [file rootname $::env(ECO_OUT)]_drc.rpt
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set ::route_log ""
+    set failed [catch {
+      tee -variable ::route_log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 \
+                                   -drc_report_iter_step 5]
+    } message]
+    if {!$failed} {
+      set markers 0
+      if {[file exists $report]} {
+        set channel [open $report]
+        set markers [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+        close $channel
+      }
+      puts "eco: detailed route left $markers violations"
+      return $markers
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_log]
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net   [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      unroute $net
+      puts "eco: wires of [$net getName] removed for DRT-1231 on $pin"
     }
   }
-  puts "eco: wires of $count nets removed"
-  global_route {*}$grt
-  detailed_route -droute_end_iter 64 -verbose 1
+  error "eco: DRT-1231 on every one of five routes"
+}
+
+# Only the nets whose pins changed or moved lose their wires, and every other
+# net keeps the router's wires and patches. repair_timing drops the wires of
+# the nets that it splits, but insert_buffer and the edits by odb keep them.
+proc finish_edits {} {
+  global block before_pins
+  set changed 0
+  set removed 0
+  dict for {name pins} [net_pins] {
+    if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins} continue
+    incr changed
+    incr removed [unroute [$block findNet $name]]
+  }
+  puts "eco: $changed nets changed, wires of $removed removed"
+  global_route -end_incremental
+
+  # New cells come without supply nets, so their rails are tied before the
+  # router reads them.
+  global_connect
+  set markers [detail_route]
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+
+  # The database goes out before any extraction, which rewrites every wire
+  # and drops the router's patches.
+  write_db $::env(ECO_OUT)
+  if {$markers > 0} {
+    error "eco: $markers routing violations left in [file rootname $::env(ECO_OUT)]_drc.rpt"
+  }
 }
 
-if {$::env(ECO_ROUND) == 1} {
+if {$::env(ECO_ROUND) eq "report"} {
+
+  # The figures of the routed block alone, with no edit
+  figures routed
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+    report_checks -corner $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+  }
+  puts "eco: [llength [off_registers 1]] registers late and [llength [off_registers -1]] early of the window"
+  report_tns -digits 1
+
+} elseif {$::env(ECO_ROUND) eq "1"} {
 
   # -----------------------------------------------------------------------------
   # Port buffers, clock-pin slew, late padded registers
   # -----------------------------------------------------------------------------
 
-  extract
   figures routed
 
   # Every edit is chosen on the extracted routed block, before the first edit.
@@ -253,9 +348,7 @@ if {$::env(ECO_ROUND) == 1} {
   }
   set late_pins [off_registers 1]
 
-  remove_fillers
-  global_route -start_incremental
-  set before [snapshot]
+  begin_edits
   set movable {}
 
   # Scan stitching reconnected some chain ends after the ports were buffered,
@@ -354,9 +447,9 @@ if {$::env(ECO_ROUND) == 1} {
 
   unbuffer_late $late_pins
 
-  legalise [new_cells $before $movable]
-  reroute -end_incremental
-  write_db $::env(ECO_OUT)
+  legalise [new_cells $before_cells $movable]
+  figures edited
+  finish_edits
 
 } else {
 
@@ -365,22 +458,20 @@ if {$::env(ECO_ROUND) == 1} {
   # ---------------------------------------------------------------------------
 
   # The clock edits of the first round move some registers' clocks, so the
-  # registers outside the window and hold are repaired on the block extracted
-  # after them. A global route in the session of the detailed route crashed,
-  # so this round runs in a session of its own and routes from scratch.
-  extract
-  figures edited
+  # registers outside the window and hold are repaired in a session of its
+  # own, on the block extracted after them. ECO_ROUND=hold repairs hold alone,
+  # for a patch on a block whose clocks are final.
+  figures routed
 
   set late_pins  [off_registers 1]
   set early_pins [off_registers -1]
-  remove_fillers
-  set before [snapshot]
-  unbuffer_late $late_pins
-  pad_early $early_pins
+  begin_edits
+  if {$::env(ECO_ROUND) eq "2"} {
+    unbuffer_late $late_pins
+    pad_early $early_pins
+  }
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
-  legalise [new_cells $before {}]
-  reroute {}
-  extract
-  figures repaired
-  write_db $::env(ECO_OUT)
+  legalise [new_cells $before_cells {}]
+  figures edited
+  finish_edits
 }

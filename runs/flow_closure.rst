@@ -1,0 +1,92 @@
+Closure run of the crsic block on the fixed outline
+===================================================
+
+1. Design and settings
+----------------------
+
+The block was built from an empty build folder on twelve threads. Synthesis,
+the floorplan, placement and the tree stage ran from commit e19a8bf, whose
+RTL is that of the freeze (commit f9702b0), and the later stages from the
+commits named in their sections. Every stage ran from committed files, and
+the build records a hash of each stage's inputs.
+
+The outline is fixed at the freeze figures: core 159.138 x 238.950 um, die
+161.298 x 241.110 um (CRSIC Specification, section 12.1). Synthesis gave
+53,887 cells, as before the freeze, and the floorplan reports the
+synthesised area at 51.3% of the fixed core.
+
+2. Placement
+------------
+
+Scan stitching now gives every scan pin a buffer of its own after it has
+connected the chains, and 56 groups of spare gates (336 gates and 56 tie
+cells) are placed after global placement. The first try marked the scan
+buffers dont_touch, and repair_design then stopped::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'scan_out_buffer_12/A' is dont_touch.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _00603_
+
+The buffers are left free since. The second try set the spares dont_touch
+before their supplies were connected, and the placement check found 784
+supply pins on no net. The spares now get their supplies first.
+
+The placed block has 60,098 instances and 19,679 um2 of cells and macros
+(52% of the core). Setup after placement is +0.72 ps with no negative
+endpoint. The floorplan check passes on it and fails on the database of
+run 3 (old outline, 26 scan pins without a buffer of their own).
+
+3. Clock tree
+-------------
+
+The tree stage now keeps each leaf buffer within 30 um of its farthest
+sink (moving or splitting it), limits balancing moves to 30 um, pads early
+registers only while that helps, and builds a buffer chain from the trunk to
+each SRAM gate, placed beside the macro and tuned to 50 ps ahead of the
+register mean. The table compares the tree report on placement parasitics
+with that of the run-3 flow (commit f752a66).
+
+==============================  ==============  ==============
+Figure                          Commit f752a66  This run
+==============================  ==============  ==============
+Earliest register, SS (ps)      393.1           454.5
+Mean register arrival, SS (ps)  433.0           488.0
+Latest register, SS (ps)        480.1           530.4
+Spread against the mean, SS     -39.9 / +47.1   -33.5 / +42.4
+Spread against the mean, FF     \-              -18.1 / +37.9
+SRAMs ahead of the mean, SS     6 of 8          8 of 8 (44.9 to 55.0 ps)
+SRAMs ahead of the mean, FF     \-              8 of 8 (38.1 to 46.9 ps)
+Worst register clock pin, TT    \-              32.8 ps
+Farthest leaf buffer            \-              72.9 um
+Hold buffers at the tree        1,311           6,680
+Setup after the tree (ps)       +3.7            -25.1
+Hold after the tree (ps)        +9.8            +9.9
+==============================  ==============  ==============
+
+The leaf moves and splits put registers of one chain on leaves up to 40 ps
+apart, so hold repair on the scan inputs took five times the buffers. The
+worst setup endpoints after the tree were the SE pins of the unit clock
+gates (u_gate_edge -27.0 ps), which are clocked about 300 ps ahead of the
+register mean, and a lane's state register fed from a shift-select flop of
+another lane across a 48-load net (-20.6 ps).
+
+4. Global route
+---------------
+
+The unit gates' scan_en now comes through two buffers of their own
+(flow/scan_enable.tcl, commit 5f43f6d). Two earlier forms of that branch
+were stopped at the start of global routing, because they loaded the
+scan_en port buffer so much that the gates came out 80 to 200 ps short::
+
+    scan_en: u_gate_edge.u_icg            SE slack  -166.4 ps on the branch
+
+The final form read these slacks at SS before and after::
+
+    scan_en: u_gate_edge.u_icg            SE slack   -31.5 ps
+    scan_en: u_gate_edge.u_icg            SE slack   +33.1 ps on the branch
+    scan_en: u_gate_lane.u_icg            SE slack   -30.4 ps
+    scan_en: u_gate_lane.u_icg            SE slack   +33.9 ps on the branch
+
+Global routing ended without overflow (16.4% of the resources, 511,589 um
+of wire). Repair started at -57.7 ps on 1,297 endpoints and ended at
+-28.8 ps on 98 (g_lane[2].u_lane.state[0][15]), with 74 buffers, 540 cells
+resized and 309 hold buffers.
