@@ -11,7 +11,8 @@
 set clock_slew_ps  50.0
 set skew_window_ps 44.0
 # New nets have no parasitics until they are routed.
-set hold_margin_ps 5.0
+set hold_margin_ps  5.0
+set setup_margin_ps 5.0
 set cluster_um     20.0
 
 # -----------------------------------------------------------------------------
@@ -111,7 +112,7 @@ proc snapshot {} {
   global block
   set names [dict create]
   foreach inst [$block getInsts] {
-    dict set names [$inst getName] 1
+    dict set names [$inst getName] [[$inst getMaster] getName]
   }
   return $names
 }
@@ -201,12 +202,15 @@ proc legalise {movable} {
   check_placement
 }
 
-# insert_buffer numbers the names that it is given, so new cells are found
-# against the snapshot.
+# insert_buffer numbers the names that it is given, so new and resized
+# cells are found against the snapshot.
 proc new_cells {before movable} {
   global block
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} { lappend movable [$inst getName] }
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend movable $name
+    }
   }
   return $movable
 }
@@ -333,7 +337,7 @@ if {$::env(ECO_ROUND) eq "report"} {
 } elseif {$::env(ECO_ROUND) eq "1"} {
 
   # -----------------------------------------------------------------------------
-  # Port buffers, clock-pin slew, late padded registers
+  # Port buffers, clock-pin slew, registers off the window, setup and hold
   # -----------------------------------------------------------------------------
 
   figures routed
@@ -346,7 +350,8 @@ if {$::env(ECO_ROUND) eq "report"} {
     set iterm [sta::sta_to_db_pin $pin]
     dict lappend slow [[$iterm getNet] getName] [list $iterm $pin]
   }
-  set late_pins [off_registers 1]
+  set late_pins  [off_registers 1]
+  set early_pins [off_registers -1]
 
   begin_edits
   set movable {}
@@ -446,6 +451,14 @@ if {$::env(ECO_ROUND) eq "report"} {
   puts "eco: [dict size $slow] clock nets over $clock_slew_ps ps, $moved drivers moved, $added buffers added"
 
   unbuffer_late $late_pins
+  pad_early $early_pins
+
+  # Setup and hold are repaired in the same round, so that the block is
+  # routed once. The nets that the clock edits made have no parasitics
+  # until they are routed, which the hold margin covers.
+  unset_dont_use [get_lib_cells */SDFH*]
+  repair_timing -setup -setup_margin $setup_margin_ps -verbose
+  repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
   legalise [new_cells $before_cells $movable]
   figures edited
