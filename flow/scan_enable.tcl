@@ -11,8 +11,8 @@
 set block [ord::get_db_block]
 
 # The branch is built once, at global routing. A later session that reads
-# the routing settings, such as an ECO, leaves it as it is.
-if {[$block findInst scan_en_gate_buffer_0] ne "NULL" || [info exists ::env(ECO_IN)]} {
+# the routing settings finds it and leaves it.
+if {[$block findInst scan_en_gate_buffer_0] ne "NULL"} {
   return
 }
 
