@@ -156,13 +156,13 @@ proc pad_early {iterms} {
   puts "eco: $count early registers padded"
 }
 
-# A late register behind a pad, feed repeater or split leaf copy of the tree
-# stage, or a repeater of this script, goes back on that buffer's input.
+# A late register goes back on its clock buffer's input, one stage earlier.
+# Its clock gate stays the same, since a buffer passes no gate.
 proc unbuffer_late {iterms} {
   set count 0
   foreach iterm $iterms {
     set buffer [[driver_of [$iterm getNet]] getInst]
-    if {![regexp {^(clkpad_|clkfeed_|clksplit_|clock_repeater_)} [$buffer getName]]} {
+    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
       puts "eco: [[$iterm getInst] getName] is late behind [$buffer getName], left as it is"
       continue
     }
