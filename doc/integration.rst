@@ -227,21 +227,26 @@ those of chain 12 against ``apb_clk`` (section 5).
 9 Spare cells
 =============
 
-Spare cells are left in the block for metal-only ECOs. They take about 0.5%
-of the cells, are named ``spare_*`` and have their inputs tied off. The mix
-is listed below.
+Spare cells are left in the block for metal-only ECOs. They stand in 56
+groups at the centres of an 8 x 11 grid over the core (19.9 um apart in x,
+21.7 um in y), leaving out the centres within 3 um of a macro. Each group
+has one gate of each kind below and a ``TIELOx1_ASAP7_75t_R`` that holds all
+their inputs low. The cells are dont_touch in the database, so an ECO clears
+that mark on the cells it uses. They are found by name:
+``spare_C_R_KIND``, with grid column C, row R and the kind in the table,
+and the group's tie cell ``spare_C_R_tie`` on net ``spare_C_R_low``.
 
-=========  ===============  =================================
-Function   Count            Drive strengths
-=========  ===============  =================================
-INV        (release run)    (release run)
-BUF        (release run)    (release run)
-NAND2      (release run)    (release run)
-NOR2       (release run)    (release run)
-AOI22      (release run)    (release run)
-OAI22      (release run)    (release run)
-Total      (release run)
-=========  ===============  =================================
+=========  ======  =========================  =====
+Function   Kind    Cell                       Count
+=========  ======  =========================  =====
+INV        inv     ``INVx1_ASAP7_75t_R``      56
+BUF        buf     ``BUFx2_ASAP7_75t_R``      56
+NAND2      nand2   ``NAND2x1_ASAP7_75t_R``    56
+NOR2       nor2    ``NOR2x1_ASAP7_75t_R``     56
+AOI22      aoi22   ``AOI22x1_ASAP7_75t_R``    56
+OAI22      oai22   ``OAI22x1_ASAP7_75t_R``    56
+Total                                         336
+=========  ======  =========================  =====
 
 
 10 Hand-off views
