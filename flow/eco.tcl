@@ -455,9 +455,13 @@ if {$::env(ECO_ROUND) eq "report"} {
 
   # Setup and hold are repaired in the same round, so that the block is
   # routed once. The nets that the clock edits made have no parasitics
-  # until they are routed, which the hold margin covers.
+  # until they are routed, which the hold margin covers. Setup is repaired
+  # by Vt swaps and sizing only: a buffering move stopped with RSZ-0074,
+  # since the incremental global route had no tree for the net it split.
   unset_dont_use [get_lib_cells */SDFH*]
-  repair_timing -setup -setup_margin $setup_margin_ps -verbose
+  if {[catch {repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap,sizeup -verbose} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
 
   legalise [new_cells $before_cells $movable]
