@@ -33,6 +33,12 @@ No  Run                                  Stage reached   WNS      TNS       Hold
 20  Commit f752a66, first sign-off       sign-off        +17.3    0         -3.1     \-        0      9,265   signoff.rst
 21  Commit 1ccd9d9, ECO sign-off         sign-off        +6.7     0         -3.2     \-        24,089 9,277   signoff.rst
 22  Commit 7fc3426, third sign-off       sign-off        +17.3    0         -3.1     \-        0      9,265   signoff.rst
+23  Commit e19a8bf, fixed outline       placement       +0.7     0         \-       \-        \-     8,443   flow_closure.rst
+24  Commit 12082e7, clock tree           clock tree      -25.1    -61.0     +9.9     \-        \-     \-      flow_closure.rst
+25  Commit c99038f, global route         global route    -21.1    -110      \-       \-        \-     \-      flow_closure.rst
+26  Commit 5f43f6d, global route         global route    -28.8    -248      +10.0    0         \-     \-      flow_closure.rst
+27  Commit 5f43f6d, detailed route       detailed route  \-       \-        \-       0         0      \-      flow_closure.rst
+28  Closure run, fourth sign-off         sign-off        -1.4     -1.6      -11.2    \-        0      9,358   signoff.rst
 ==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
 
 Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's

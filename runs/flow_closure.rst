@@ -90,3 +90,39 @@ Global routing ended without overflow (16.4% of the resources, 511,589 um
 of wire). Repair started at -57.7 ps on 1,297 endpoints and ended at
 -28.8 ps on 98 (g_lane[2].u_lane.state[0][15]), with 74 buffers, 540 cells
 resized and 309 hold buffers.
+
+5. Detailed route
+-----------------
+
+The detailed router took 34 minutes on twelve threads (27.7 GB at its
+peak) and ended with no violation and 407,567 um of wire::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+A make of the final stage started while a scan_enable.tcl edit (a guard
+that changes nothing on this block) was in the working tree, so the route
+stage's input hash changed and global routing began again. It was stopped
+within a minute, before it wrote a result, the file was put back to the
+content that the route ran with, and the route stage's stamp was set again
+by hand. The route's results are those of the run above.
+
+6. The routed block against sign-off
+------------------------------------
+
+The ECO's timer (flow/eco.tcl, make eco-report) reads the block's own
+extraction once for each corner. On the router's block it gave the figures
+below beside those of sign-off run 4 on the same routing.
+
+=============================  ==================  ==================
+Figure                         Flow (ECO timer)    Sign-off run 4
+=============================  ==================  ==================
+Setup, func, SS (ps)           -1.4                -1.4
+Worst hold, all corners (ps)   -20.0               -11.2
+Registers late of the window   41                  30 at SS, 11 at TT
+Latest register, SS (ps)       +65.6               +65.6
+Worst clock-pin slew (ps)      42.9 (worst corner) 36.3 (TT)
+=============================  ==================  ==================
+
+Setup and the latest register agree exactly. The flow reads hold 8.8 ps
+worse than sign-off; the cause of that difference was not looked into, and
+it errs on the safe side for the ECO's hold repair.

@@ -109,9 +109,9 @@ run, against 26 of 30 in the first.
 4. Run on the fixed outline, before the ECO
 -------------------------------------------
 
-The fourth run (`signoff run signoff/crsic.toml`, on commit 14e9ddb's
-router block of the closure run, before its ECO) judged the block on the
-outline fixed at RTL freeze. It took 18 minutes, and its verdict was
+The fourth run (`signoff run signoff/crsic.toml` on commit 14e9ddb, with
+the router's block of the closure run and the final stage of that commit,
+before any ECO) judged the block on the outline fixed at RTL freeze. It took 18 minutes, and its verdict was
 SIGNOFF FAIL with 25 checks passed::
 
     SIGNOFF FAIL crsic (not signed off): 25 passed; failed: slack, clocks, electrical, record;
