@@ -126,3 +126,40 @@ Worst clock-pin slew (ps)      42.9 (worst corner) 36.3 (TT)
 Setup and the latest register agree exactly. The flow reads hold 8.8 ps
 worse than sign-off; the cause of that difference was not looked into, and
 it errs on the safe side for the ECO's hold repair.
+
+7. Clock tree on the routed block
+---------------------------------
+
+flow/clock_report.tcl on the router's block with its SPEF gave the SRAM
+leads and register spread below, against the tree stage's placement
+estimate.
+
+===========================  ====================  ====================
+Figure                       Tree stage            Routed
+===========================  ====================  ====================
+SRAM leads at SS (ps)        44.9 to 55.0          30.2 to 50.2
+SRAM leads at FF (ps)        38.1 to 46.9          33.2 to 46.3
+Registers at SS (ps)         454.5 to 530.4        402.6 to 492.2
+Spread at SS (ps)            -33.5 / +42.4         -23.9 / +65.6
+Spread at FF (ps)            -18.1 / +37.9         -14.7 / +45.0
+===========================  ====================  ====================
+
+Routing brought the mean forward by 61.5 ps at SS but the latest registers,
+deep in the subtree of gate _48248_, only by 38.2 ps, so they fell out of
+the window. Every SRAM stays ahead of the registers at both corners.
+
+8. Project checks
+-----------------
+
+The project's checks ran on the final netlist, database and SPEF of the
+block of sign-off run 4, by their scripts (the make targets would have
+rebuilt the final stage from the ECO). Each passed::
+
+    gating: PASS share 98.7% is at least 90%
+    vt_mix: PASS share 13.5% is at most 35%
+    scan_shift: PASS
+    xcheck: PASS
+    idle_power: PASS ratio 7.87% is at most 12% (788 s)
+
+Idle power rose from 5.80% on the run-3 layout, with 6,680 hold buffers
+at the tree stage against 1,311 there.

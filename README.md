@@ -46,10 +46,13 @@ typical-only SRAM model are estimates.
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 4 |
 | CI time | about 20 minutes | 11.7 minutes at four threads | runs/ci_time.rst |
 
-The project's own checks (clock-gating share, Vt mix, scan shift on the
-routed netlist, four-state power-up, idle power) were last measured on the
-run-3 layout (98.7%, 13.0% SLVT, pass, pass, 5.80%) and were not run on the
-closure run's layout.
+The project's own checks ran on the closure run's final netlist and
+database (the block of sign-off run 4), by their scripts outside make, and
+all passed: clock gating 98.7% of the flops (at least 90%), SLVT 13.5% of the
+cells (at most 35%), the scan shift simulation of the routed netlist, the
+four-state power-up, and idle power at 7.87% of full load (at most 12%,
+routed netlist with SPEF at TT). The routed clock report is in
+runs/flow_closure.rst, section 7.
 
 ## Closed and open
 
@@ -65,8 +68,7 @@ broken deck (extraction inside the ECO session, runs/flow_closure.rst),
 the hand-off views and their checks, and CI under its time aim.
 
 Open: setup at SS (-1.4 ps), hold at SS, TT and FF, and port skew at SS and
-TT, each in signoff/pending with its figure and cause; the project's own
-checks on the new layout; the record of the new outline in
+TT, each in signoff/pending with its figure and cause; the record of the new outline in
 runs/signoff.csv, which needs a run with --record; and release 1.0, which
 needs a SIGNOFF PASS. The ECO stage that repairs these misses is in the
 Makefile, and its first run on this block had not finished a route when
