@@ -48,7 +48,7 @@ INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flo
                    flow/clock_sram.tcl flow/clock_report.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl flow/scan_enable.tcl
 INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/route.tcl flow/scan_enable.tcl flow/crsic_func.sdc
-INPUTS_final     = $(STAMPS)/eco.hash flow/final.tcl
+INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(STAMPS)
@@ -61,7 +61,7 @@ $(STAMPS)/place.hash:     $(STAMPS)/gpl.hash
 $(STAMPS)/cts.hash:       $(STAMPS)/place.hash
 $(STAMPS)/route.hash:     $(STAMPS)/cts.hash
 $(STAMPS)/eco.hash:       $(STAMPS)/route.hash
-$(STAMPS)/final.hash:     $(STAMPS)/eco.hash
+$(STAMPS)/final.hash:     $(STAMPS)/route.hash
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -120,8 +120,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-# The ECO edits the router's result and routes only the nets that it
-# changed, and the final stage takes its database as 5_route.odb. Extraction runs in sessions of its own, since it rewrites every
+# The ECO edits the router's result, writes 5_4_eco1.odb and routes only
+# the nets that it changed. The final stage does not take it yet: on the
+# closure run's block the incremental detailed route stopped three times at
+# its second pass with DRT-1231 on a scan pin, each after about 20 minutes. Extraction runs in sessions of its own, since it rewrites every
 # wire and drops the router's patches, which broke the deck when an ECO
 # database was written after it.
 ECO_LIBS   = $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib, \
@@ -147,10 +149,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  $(OPENROAD) -exit flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco0_rcx.log
 	$(ECO_ENV) ECO_ROUND=1 ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco0.spef ECO_OUT=$(RESULTS)/5_4_eco1.odb \
 	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco1.log
-	cp $(RESULTS)/5_4_eco1.odb $(RESULTS)/5_route.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
 	touch $@
 

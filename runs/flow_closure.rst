@@ -161,5 +161,34 @@ rebuilt the final stage from the ECO). Each passed::
     xcheck: PASS
     idle_power: PASS ratio 7.87% is at most 12% (788 s)
 
-Idle power rose from 5.80% on the run-3 layout, with 6,680 hold buffers
-at the tree stage against 1,311 there.
+Idle power was 5.80% on the run-3 layout. The rise was not traced to
+its cause.
+
+9. ECO
+------
+
+One ECO round (flow/eco.tcl, commit 0992665) ran on the router's block with
+its extraction read per corner. It moved the 41 registers late of the window
+to their clock buffers' inputs, swapped or sized four cells for setup and
+added 16 hold buffers. Its timer read the edited block as follows::
+
+    eco routed   setup -1.4 ps  hold -20.0 ps  ... slow -23.9/+65.6, ... (41 over 47.05)
+    eco edited   setup +5.7 ps  hold +5.1 ps   ... slow -23.7/+43.9, ... (0 over 47.05)
+
+Its first try stopped in setup repair on a buffering move, with no route
+tree for the split net (RSZ-0074), so setup is repaired by Vt swaps and
+sizing only. The incremental route of the 676 changed nets then ran over the
+whole die, at the cost of a full route (11 minutes and 30 GB for its first
+pass on twelve threads), and stopped three times at the start of its second
+pass, each time on a different pin::
+
+    [ERROR DRT-1231] Pin cancel_grid\[72\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_output.g_stream\[1\].store\[9\]\[12\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_cancel.serving_difference\[15\]$_DFF_P_/SE does not have access point
+
+The script removed the named net's wires and routed again each time, and the
+first pass's markers grew from 1,165 to 1,855 and 2,530. The run was stopped
+after the third stop. The report of changed nets read "wires of 0
+removed", so the changed nets kept their old wires into the route; that is
+the first thing to look at. The final stage therefore still takes the
+router's block, and the misses of sign-off run 4 stay open.
