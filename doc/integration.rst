@@ -159,10 +159,10 @@ stay within the limits below.
 ========================  ========================================  =======================
 Arc in the Liberty        Limit                                     Worst figure
 ========================  ========================================  =======================
-Setup at an input         at most S - L, at SS                      (release run)
-Hold at an input          at most L - 8 ps, at FF                   (release run)
-Clock to output, late     at most S + L, at SS                      (release run)
-Clock to output, early    at least L + 8 ps, at FF                  (release run)
+Setup at an input         at most S - L, at SS                      not read out
+Hold at an input          at most L - 8 ps, at FF                   not read out
+Clock to output, late     at most S + L, at SS                      not read out
+Clock to output, early    at least L + 8 ps, at FF                  not read out
 ========================  ========================================  =======================
 
 
@@ -207,8 +207,8 @@ hooked up as shown below.
 =================  =====================================  ===========  ===============
 Chain              Ports                                  Clock        Flops
 =================  =====================================  ===========  ===============
-0 to 11            ``scan_in[i]``, ``scan_out[i]``        ``clk``      (release run)
-12                 ``scan_in[12]``, ``scan_out[12]``      ``apb_clk``  (release run)
+0 to 11            ``scan_in[i]``, ``scan_out[i]``        ``clk``      789 or 790
+12                 ``scan_in[12]``, ``scan_out[12]``      ``apb_clk``  153
 =================  =====================================  ===========  ===============
 
 The test controller pulses both clocks during shift. Shift runs at 100 MHz
@@ -319,18 +319,20 @@ The views carry the following limits.
 12 Figures per corner
 =====================
 
-The figures below come from the release run of the final outline. The timing
-figures of each mode and corner are listed below.
+The figures below come from sign-off run 5 (``make signoff`` on commit
+1777230, the closure run's block on the fixed outline), which did not sign
+the block off: the misses are listed in the README. No release run has
+been made. The timing figures of each mode and corner are listed below.
 
 =====  ======  ===============  ===============  ===============  ===============  ==================
 Mode   Corner  Setup WNS        Setup TNS        Hold WNS         Hold TNS         Port-register skew
 =====  ======  ===============  ===============  ===============  ===============  ==================
-func   SS      (release run)    (release run)    (release run)    (release run)    (release run)
-func   TT      (release run)    (release run)    (release run)    (release run)    (release run)
-func   FF      (release run)    (release run)    (release run)    (release run)    (release run)
-shift  SS      (release run)    (release run)    (release run)    (release run)    (release run)
-shift  TT      (release run)    (release run)    (release run)    (release run)    (release run)
-shift  FF      (release run)    (release run)    (release run)    (release run)    (release run)
+func   SS      -1.4 ps          -1.6 ps          -6.0 ps          -9.2 ps          65.6 ps
+func   TT      +108.7 ps        0.0 ps           -5.7 ps          -8.2 ps          53.3 ps
+func   FF      +156.1 ps        0.0 ps           -11.2 ps         -383.4 ps        45.0 ps
+shift  SS      +787.5 ps        0.0 ps           -6.0 ps          -6.0 ps          44.2 ps
+shift  TT      +839.9 ps        0.0 ps           -5.7 ps          -7.3 ps          29.7 ps
+shift  FF      +867.9 ps        0.0 ps           -11.2 ps         -383.3 ps        26.2 ps
 =====  ======  ===============  ===============  ===============  ===============  ==================
 
 The clock insertion delays from the block's pins and the largest slew at a
@@ -339,12 +341,12 @@ register clock pin are listed below.
 =============  ======  ===============  ===============  ===============  ===============
 Clock          Corner  Mean             Earliest         Latest           Clock-pin slew
 =============  ======  ===============  ===============  ===============  ===============
-``clk``        SS      (release run)    (release run)    (release run)    (release run)
-``clk``        TT      (release run)    (release run)    (release run)    (release run)
-``clk``        FF      (release run)    (release run)    (release run)    (release run)
-``apb_clk``    SS      (release run)    (release run)    (release run)    (release run)
-``apb_clk``    TT      (release run)    (release run)    (release run)    (release run)
-``apb_clk``    FF      (release run)    (release run)    (release run)    (release run)
+``clk``        SS      401.7 ps         377.8 ps         467.4 ps         42.9 ps
+``clk``        TT      306.5 ps         288.0 ps         359.9 ps         36.3 ps
+``clk``        FF      252.8 ps         238.1 ps         297.8 ps         34.1 ps
+``apb_clk``    SS      123.6 ps         120.2 ps         125.9 ps         27.4 ps
+``apb_clk``    TT      92.0 ps          89.6 ps          93.9 ps          22.7 ps
+``apb_clk``    FF      74.3 ps          71.9 ps          77.1 ps          21.3 ps
 =============  ======  ===============  ===============  ===============  ===============
 
 Power at full load (back-to-back symbols at four passes) and at idle, and the
@@ -353,18 +355,23 @@ static IR drop of each rail with its share of the chip's 2%, are listed below.
 ======  ===============  ===============  ===============  ===============  ===============  ===============
 Corner  Power, full      Power, idle      Drop, VDD        Share of 2%      Drop, VSS        Share of 2%
 ======  ===============  ===============  ===============  ===============  ===============  ===============
-SS      (release run)    (release run)    (release run)    (release run)    (release run)    (release run)
-TT      (release run)    (release run)    (release run)    (release run)    (release run)    (release run)
-FF      (release run)    (release run)    (release run)    (release run)    (release run)    (release run)
+SS      not measured     not measured     not measured     \-               not measured     \-
+TT      47.51 mW         1.87 mW          1.27%            63%              0.53%            26%
+FF      not measured     not measured     not measured     \-               not measured     \-
 ======  ===============  ===============  ===============  ===============  ===============  ===============
 
-The size of the routed block is listed below.
+Full-load power is the whole block on the bench's workload (27.83 mW of it
+the SRAM model, an estimate). Idle power is the standard cells alone, with
+the clock running and no symbol, against 23.82 mW of standard-cell power at
+full load (7.87%, from the project's idle-power check on the same netlist).
+Sign-off measures power and IR drop at TT only. The size of the routed block
+is listed below.
 
 ==========================  ===============
 Item                        Value
 ==========================  ===============
-Placed cells                (release run)
-Standard-cell area          (release run)
-Macro area                  (release run)
-Utilisation                 (release run)
+Placed cells                64,134 (fill, tap and decap cells aside)
+Standard-cell area          9,358.3 um2
+Macro area                  11,235.8 um2
+Utilisation                 54.2% of the 38,026 um2 core
 ==========================  ===============

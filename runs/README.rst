@@ -39,6 +39,8 @@ No  Run                                  Stage reached   WNS      TNS       Hold
 26  Commit 5f43f6d, global route         global route    -28.8    -248      +10.0    0         \-     \-      flow_closure.rst
 27  Commit 5f43f6d, detailed route       detailed route  \-       \-        \-       0         0      \-      flow_closure.rst
 28  Closure run, fourth sign-off         sign-off        -1.4     -1.6      -11.2    \-        0      9,358   signoff.rst
+29  Commit 0992665, ECO round           ECO route       +5.7     \-        +5.1     \-        2,530  \-      flow_closure.rst
+30  Commit 1777230, fifth sign-off       sign-off        -1.4     -1.6      -11.2    \-        0      9,358   signoff.rst
 ==  ===================================  ==============  =======  ========  =======  ========  =====  ======  =================
 
 Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's
@@ -49,3 +51,7 @@ stage started again from the global-route database, after its third pass,
 still running when the table was last written. Rows 3 to 8 ran on working copies of the RTL that preceded commit 45057f8:
 rows 5 to 8 on three cells with 13 scan chains given on the command line,
 before the cancellation network took its fifth stage.
+
+Row 29 gives the ECO's own timer after its edits and, as DRC, the router's
+markers after the first pass of its third route, which was stopped. Rows 28
+and 30 judged the same routed block.

@@ -143,3 +143,24 @@ setup -1.4 ps and the same late register, so the flow's figures before the
 ECO equal sign-off's. DRC (0 judged violations), LVS (7 of 7), IR drop
 (1.27% VDD, 0.53% VSS), power (47.51 mW at TT), coverage (99.9% lines,
 99.6% branches) and mutants (26 of 30, 19 of 20 in control logic) passed.
+
+5. Recorded run on the fixed outline
+------------------------------------
+
+The fifth run (`make signoff SIGNOFF_FLAGS=--record` on commit 1777230, with
+the integration notes being edited in the working tree) built the hand-off
+views of the same block as run 4, judged it and renewed runs/signoff.csv::
+
+    SIGNOFF FAIL crsic (not signed off): 26 passed; failed: record; open: slack, clocks;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every timing and clock figure equals run 4's, and each of those misses now
+stands in signoff/pending (open). Record failed only on the two pending rows
+for the recorded outline, which the renewed record no longer needed; they
+are removed. Electrical passed with no pending row. The worst paths of each
+mode, corner and clock are in runs/signoff_paths.txt, generated from this
+run by flow/path_excerpts.py. The view checks of `make views` passed in the
+same run: every hand-off SDC matched the flow's port slacks within 0.005 ps,
+the LEF read back as 161.298 x 241.110 um with its supply pins on M8 and M9,
+and clock-to-output of m_est_tlast read 314.3, 391.0 and 526.7 ps at FF, TT
+and SS.

@@ -13,42 +13,45 @@ registers doc/interface.rst, and the integration notes doc/integration.rst.
 
 ## Status
 
-The block is **not signed off**. The last sign-off run, run 4, judged the
-router's block of the closure run on the outline fixed at RTL freeze and
-ended in SIGNOFF FAIL, on setup (-1.4 ps), hold (-11.2 ps at FF) and port
-skew (65.6 ps at SS), all listed in signoff/pending (runs/signoff.rst,
-section 4). The RTL is frozen at commit f9702b0 (runs/rtl_freeze.rst). The
-closure run was built from an empty build folder: synthesis to the tree
-stage from commit e19a8bf, global and detailed routing from commit 5f43f6d,
-and the final stage from commit 14e9ddb (runs/flow_closure.rst). The figures
-below come from that run and from sign-off run 4. Figures that rest on the
-typical-only SRAM model are estimates.
+The block is **not signed off**. The last sign-off run, run 5 (`make signoff
+SIGNOFF_FLAGS=--record` on commit 1777230), judged the router's block of
+the closure run on the outline fixed at RTL freeze and ended in SIGNOFF FAIL
+with 26 checks passed. What failed is setup (-1.4 ps at SS), hold (-6.0 ps
+at SS, -11.2 ps at FF) and port skew (65.6 ps at SS), all listed in
+signoff/pending, and the record check, only because two pending rows for
+the recorded outline were no longer needed once the run renewed
+runs/signoff.csv; those rows are removed since (runs/signoff.rst,
+section 5). The RTL is frozen at commit
+f9702b0 (runs/rtl_freeze.rst). The closure run was built from an empty
+build folder: synthesis to the tree stage from commit e19a8bf, global and
+detailed routing from commit 5f43f6d, and the final stage from commit
+14e9ddb (runs/flow_closure.rst). Figures that rest on the typical-only SRAM
+model are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | **-1.4 ps** (func, 2 endpoints), +108.7 ps at TT | sign-off run 4 |
-| Hold at every corner | slack >= 0 | **-6.0 ps at SS, -5.7 ps at TT** (scan_in[4]), **-11.2 ps at FF** (116 scan SI endpoints) | sign-off run 4 |
-| Port registers within 5% of the period of the mean clock arrival | 47.05 ps | **65.6 ps at SS** (30 of 9,469), **53.3 ps at TT** (11), 45.0 ps at FF | sign-off run 4 |
-| Register clock-pin slew at TT | at most 60 ps | 36.3 ps | sign-off run 4 |
-| Buffer at every switching port | every port | every port, the 26 scan ports included | sign-off run 4 |
+| Compute clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | **-1.4 ps** (func, 2 endpoints), +108.7 ps at TT | sign-off run 5 |
+| Hold at every corner | slack >= 0 | **-6.0 ps at SS, -5.7 ps at TT** (scan_in[4]), **-11.2 ps at FF** (116 scan SI endpoints) | sign-off run 5 |
+| Port registers within 5% of the period of the mean clock arrival | 47.05 ps | **65.6 ps at SS** (30 of 9,469), **53.3 ps at TT** (11), 45.0 ps at FF | sign-off run 5 |
+| Register clock-pin slew at TT | at most 60 ps | 36.3 ps | sign-off run 5 |
+| Buffer at every switching port | every port | every port, the 26 scan ports included | sign-off run 5 |
 | SRAMs clocked ahead of the register mean | about 50 ps | 44.9 to 55.0 ps at SS, 38.1 to 46.9 ps at FF (placement parasitics) | closure run, tree stage |
-| Latency, isolated four-pass symbol | at most 2,100 cycles | 1,898 cycles | sign-off run 4, bench |
-| Back-to-back symbols at four passes | (engine-bound) | 1,896 cycles a symbol | sign-off run 4, bench |
-| Placed cells | about 50,000 (corrected planned size 53,900 synthesised, 63,300 placed) | 53,879 after synthesis | sign-off run 4 |
-| Outline | fixed at RTL freeze: die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | sign-off run 4 |
-| Utilisation | 54% | 9,358.3 um2 of standard cells and 11,235.8 um2 of macros, 54.2% of the core | sign-off run 4 |
+| Latency, isolated four-pass symbol | at most 2,100 cycles | 1,898 cycles | sign-off run 5, bench |
+| Back-to-back symbols at four passes | (engine-bound) | 1,896 cycles a symbol | sign-off run 5, bench |
+| Placed cells | about 50,000 (corrected planned size 53,900 synthesised, 63,300 placed) | 53,879 after synthesis | sign-off run 5 |
+| Outline | fixed at RTL freeze: die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | sign-off run 5 |
+| Utilisation | 54% | 9,358.3 um2 of standard cells and 11,235.8 um2 of macros, 54.2% of the core | sign-off run 5 |
 | Spare gates | about 0.5% of the cells | 336 gates in 56 groups, 0.53% | closure run |
-| Static IR drop | within 2% per rail | 1.27% VDD, 0.53% VSS | sign-off run 4 |
-| Power at full load, TT | (reported) | 47.51 mW (27.83 mW of it the SRAM model, an estimate) | sign-off run 4 |
-| Signal layers | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | sign-off run 4 |
-| Router and deck violations | none | 0 and 0 | closure run, sign-off run 4 |
-| LVS | every item | 7 of 7 | sign-off run 4 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 4 |
+| Static IR drop | within 2% per rail | 1.27% VDD, 0.53% VSS | sign-off run 5 |
+| Power at full load, TT | (reported) | 47.51 mW (27.83 mW of it the SRAM model, an estimate) | sign-off run 5 |
+| Signal layers | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | sign-off run 5 |
+| Router and deck violations | none | 0 and 0 | closure run, sign-off run 5 |
+| LVS | every item | 7 of 7 | sign-off run 5 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 5 |
 | CI time | about 20 minutes | 11.7 minutes at four threads | runs/ci_time.rst |
 
 The project's own checks ran on the closure run's final netlist and
-database (the block of sign-off run 4), by their scripts outside make, and
-all passed: clock gating 98.7% of the flops (at least 90%), SLVT 13.5% of the
+database (the block of sign-off runs 4 and 5) and all passed: clock gating 98.7% of the flops (at least 90%), SLVT 13.5% of the
 cells (at most 35%), the scan shift simulation of the routed netlist, the
 four-state power-up, and idle power at 7.87% of full load (at most 12%,
 routed netlist with SPEF at TT). The routed clock report is in
@@ -68,11 +71,14 @@ broken deck (extraction inside the ECO session, runs/flow_closure.rst),
 the hand-off views and their checks, and CI under its time aim.
 
 Open: setup at SS (-1.4 ps), hold at SS, TT and FF, and port skew at SS and
-TT, each in signoff/pending with its figure and cause; the record of the new outline in
-runs/signoff.csv, which needs a run with --record; and release 1.0, which
-needs a SIGNOFF PASS. The ECO stage that repairs these misses is in the
-Makefile, and its first run on this block had not finished a route when
-these figures were written.
+TT, each in signoff/pending with its figure and cause; and release 1.0,
+which needs a SIGNOFF PASS. The ECO stage (`make eco`) no longer breaks the
+deck, and its edits brought its own timer to setup +5.7 ps, hold +5.1 ps
+and no register off the window on this block, but its incremental route
+stopped three times with DRT-1231 on a scan pin, so the final stage does
+not take it (runs/flow_closure.rst, section 9). The hand-off views of the
+router's block are built and checked by `make views`; their per-corner
+figures are in doc/integration.rst, section 12.
 
 ## Layout of the repository
 
