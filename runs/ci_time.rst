@@ -41,3 +41,12 @@ check in it (lock, design, bench, mutants, coverage, the flow through
 global placement, the early sign-off run, and the floorplan and scan
 checks). Nothing was dropped. The earlier figure of 23 to 34 minutes was
 measured with a routing run beside it.
+
+3. Run on the closing commit
+----------------------------
+
+.ci/run itself, on a fresh clone of commit 569c4d3 with an empty HOME and
+build folder, passed in 8 minutes 45 seconds (wall clock), with the
+project's checks of sign-off run 5 running beside it. The bench items
+passed (design 14 of 14, bench 15 of 15, coverage, mutants), the floorplan
+check passed with no failure, and its bad input failed on eight items.

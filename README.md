@@ -50,8 +50,9 @@ model are estimates.
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 5 |
 | CI time | about 20 minutes | 11.7 minutes at four threads | runs/ci_time.rst |
 
-The project's own checks ran on the closure run's final netlist and
-database (the block of sign-off runs 4 and 5) and all passed: clock gating 98.7% of the flops (at least 90%), SLVT 13.5% of the
+The project's own checks ran inside sign-off run 5 (`make checks`, each with
+its bad companion failing as it should) on the closure run's final netlist
+and database, and all passed: clock gating 98.7% of the flops (at least 90%), SLVT 13.5% of the
 cells (at most 35%), the scan shift simulation of the routed netlist, the
 four-state power-up, and idle power at 7.87% of full load (at most 12%,
 routed netlist with SPEF at TT). The routed clock report is in
@@ -105,7 +106,7 @@ which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it at four threads; 11.7 minutes with a placement run beside it, runs/ci_time.rst): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
+| `make ci` | the test command (`.ci/run` calls it at four threads; 8 min 45 s on the closing commit, runs/ci_time.rst): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block and routes the changed nets, and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist with and without physical cells, SPEF and Liberty at SS, TT and FF, and a stand-alone SDC per mode and corner, each read back; `make views-bad` shows each view check failing on a wrong view |
 | `make bench-long` | bench runs outside CI: crossings with a late-resolving synchroniser model, the SYMBOLS wrap past 65,536, the sequencer guard monitor, each with its bad companion (runs/verification.rst) |
