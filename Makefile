@@ -48,7 +48,7 @@ INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flo
                    flow/clock_sram.tcl flow/clock_report.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl flow/scan_enable.tcl
 INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/route.tcl flow/scan_enable.tcl flow/crsic_func.sdc
-INPUTS_final     = $(STAMPS)/route.hash flow/final.tcl
+INPUTS_final     = $(STAMPS)/eco.hash flow/final.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(STAMPS)
@@ -61,7 +61,7 @@ $(STAMPS)/place.hash:     $(STAMPS)/gpl.hash
 $(STAMPS)/cts.hash:       $(STAMPS)/place.hash
 $(STAMPS)/route.hash:     $(STAMPS)/cts.hash
 $(STAMPS)/eco.hash:       $(STAMPS)/route.hash
-$(STAMPS)/final.hash:     $(STAMPS)/route.hash
+$(STAMPS)/final.hash:     $(STAMPS)/eco.hash
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -120,11 +120,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-# The ECO edits the router's result, writes 5_4_eco1.odb and routes only
-# the nets that it changed. The final stage does not take it yet: on the
-# closure run's block the incremental detailed route stopped three times at
-# its second pass with DRT-1231 on a scan pin, each after about 20 minutes. Extraction runs in sessions of its own, since it rewrites every
-# wire and drops the router's patches, which broke the deck when an ECO
+# The ECO edits the router's result, writes 5_4_eco1.odb, and the final
+# stage takes it as 5_route.odb. The nets that the ECO changed get new global
+# routes, and the detailed router draws every signal net again inside the
+# global routes. Extraction runs in sessions of its own, since it rewrites
+# every wire and drops the router's patches, which broke the deck when an ECO
 # database was written after it.
 ECO_LIBS   = $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib, \
                $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
@@ -149,9 +149,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  $(OPENROAD) -exit flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco0_rcx.log
 	$(ECO_ENV) ECO_ROUND=1 ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco0.spef ECO_OUT=$(RESULTS)/5_4_eco1.odb \
 	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco1.log
+	cp $(RESULTS)/5_4_eco1.odb $(RESULTS)/5_route.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
@@ -285,6 +286,20 @@ views-bad: $(STAMPS)/views.done
 	grep "^FAIL  crsic_func_SS.sdc: Warning" $(VIEW_BAD)/check_timing.log
 	grep "^FAIL  s_axis_tvalid max slack" $(VIEW_BAD)/check_timing.log
 
+# The port arcs of the timing models against the block shares of the
+# functional SDC, at each corner
+.PHONY: views-arcs views-arcs-bad
+views-arcs: $(STAMPS)/views.done
+	python3 flow/views/liberty_arcs.py --sdc flow/crsic_func.sdc --views $(VIEWS) --insertion $(VIEW_WORK) \
+	  2>&1 | tee $(VIEW_WORK)/liberty_arcs.log
+
+# A hand-written SS model whose s_axis_tvalid setup is over its limit
+views-arcs-bad: | $(VIEW_WORK)
+	! python3 flow/views/liberty_arcs.py --sdc tests/cases/liberty_arcs/budgets.sdc \
+	  --views tests/cases/liberty_arcs --insertion tests/cases/liberty_arcs --corners SS \
+	  > $(VIEW_WORK)/liberty_arcs_bad.log 2>&1
+	grep "^liberty_arcs: FAIL SS setup at an input 180.0 ps at s_axis_tvalid" $(VIEW_WORK)/liberty_arcs_bad.log
+
 image: $(STAMPS)/place.done
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/crsic_place.png IMAGE_PIXELS=1200 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/image.tcl
@@ -405,7 +420,7 @@ FINAL_ODB     = $(RESULTS)/6_final.odb
 CHECK_LOGS    = $(BUILD)/checks
 
 checks: clock-report clock-report-bad clock-tree-report-bad check-xcheck check-xcheck-bad check-gating check-gating-bad check-vt-mix check-vt-mix-bad \
-        check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad
+        check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad views-arcs views-arcs-bad
 
 check-xcheck:
 	@mkdir -p $(CHECK_LOGS)
@@ -442,9 +457,12 @@ check-scan-shift-bad: $(STAMPS)/final.done
 	@mkdir -p $(CHECK_LOGS)
 	python3 checks/scan_shift/scan_shift.py --bad $(FINAL_ODB) 2>&1 | tee $(CHECK_LOGS)/scan_shift_bad.log
 
+# The ratio is judged at TT. SS and FF are reported on the same activity,
+# with the SRAM on its only (typical) view.
 check-idle-power: $(STAMPS)/final.done
 	@mkdir -p $(CHECK_LOGS)
-	python3 checks/idle_power/idle_power.py $(FINAL_NETLIST) --spef $(RESULTS)/6_final.spef 2>&1 | tee $(CHECK_LOGS)/idle_power.log
+	python3 checks/idle_power/idle_power.py $(FINAL_NETLIST) --corner TT SS FF --spef $(RESULTS)/6_final.spef \
+	  2>&1 | tee $(CHECK_LOGS)/idle_power.log
 
 # The swapped windows measure the idle stretch as full load, and the check
 # must fail on its own ratio, never on a crash.

@@ -303,10 +303,17 @@ The views carry the following limits.
 * The kit's extraction rules hold one RC model, so the three SPEF files are
   the same.
 * The timing models are written from the ``func`` constraints, one corner at
-  a time and without input drivers. They contain the block's derates (5% on
-  cells and nets, 10% on the SRAMs), so the top must not derate the ``crsic``
-  cell again. The ``shift`` mode has no model and is timed on the netlist with
-  its SPEF and SDC.
+  a time and without input drivers. They carry none of the block's derates,
+  since write_timing_model writes the same model with and without them, so
+  the top must derate the ``crsic`` cell as the block is derated (5% on cells
+  and nets, 10% on the SRAMs). The ``shift`` mode has no model and is timed on
+  the netlist with its SPEF and SDC.
+* The models hold only the late clock-to-output. A top that reads hold from
+  them takes the smaller of the rise and fall figures of those tables, which
+  is optimistic: at FF, ``m_est_tdata[43]`` has 62.8 ps of margin in the model
+  against 40.0 ps of hold slack on the netlist under the block's SDC (views of
+  sign-off run 5). The netlist with its SPEF and SDC is the reference for
+  hold at the block's outputs.
 * Setup and hold at the inputs are single values for an ideal edge at the
   pin, and do not follow the slew that the top delivers.
 * The kit's clock-gate models carry a ``when`` condition on the clock arc, so

@@ -4,15 +4,19 @@
 
 # The fixes are chosen on the routed block with its extracted parasitics,
 # which eco_extract.tcl writes in a session of its own. Only new and moved
-# cells are legalised, and only the nets whose pins changed or moved lose
-# their wires before the router's incremental pass. Hold is repaired in a
-# second round, on the block extracted after the clock edits.
+# cells are legalised, and only the nets that changed get new global routes.
+# The detailed router then routes every signal net again inside the global
+# routes: an incremental pass that kept the other nets' wires stopped three
+# times with DRT-1231 on scan pins of cells that the ECO had not touched.
 
 set clock_slew_ps  50.0
-set skew_window_ps 44.0
-# New nets have no parasitics until they are routed.
-set hold_margin_ps  5.0
-set setup_margin_ps 5.0
+# The routed block's wires are all redrawn, which moves the clock arrivals by
+# a few ps, so the window is held 7 ps inside the specification's 47.05 ps.
+set skew_window_ps 40.0
+# New nets have no parasitics until they are routed, and the redrawn wires
+# move each path by a few ps.
+set hold_margin_ps  8.0
+set setup_margin_ps 10.0
 set cluster_um     20.0
 
 # -----------------------------------------------------------------------------
@@ -255,57 +259,43 @@ proc unroute {net} {
   return 1
 }
 
-# The router can stop with DRT-1231 on an untouched net whose pin lost its
-# access beside a new cell. That net loses its wires too, and the route runs
-# again.
+# The detailed router routes every signal net inside its global route, as
+# the flow's route stage does. Its markers are counted from its report.
 proc detail_route {} {
-  global block
   set report [file rootname $::env(ECO_OUT)]_drc.rpt
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    set ::route_log ""
-    set failed [catch {
-      tee -variable ::route_log [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 \
-                                   -drc_report_iter_step 5]
-    } message]
-    if {!$failed} {
-      set markers 0
-      if {[file exists $report]} {
-        set channel [open $report]
-        set markers [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
-        close $channel
-      }
-      puts "eco: detailed route left $markers violations"
-      return $markers
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_log]
-    if {$message ne "DRT-1231" || [llength $pins] == 0} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set net   [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      unroute $net
-      puts "eco: wires of [$net getName] removed for DRT-1231 on $pin"
-    }
+  file delete -force $report
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  if {![file exists $report]} {
+    error "eco: the router wrote no report $report"
   }
-  error "eco: DRT-1231 on every one of five routes"
+  set channel [open $report]
+  set markers [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+  close $channel
+  puts "eco: detailed route left $markers violations"
+  return $markers
 }
 
-# Only the nets whose pins changed or moved lose their wires, and every other
-# net keeps the router's wires and patches. repair_timing drops the wires of
-# the nets that it splits, but insert_buffer and the edits by odb keep them.
+# The nets whose pins changed or moved get new global routes; the others
+# keep the flow's. Every signal net then loses its wires, and the router
+# draws them again inside those routes.
 proc finish_edits {} {
   global block before_pins
   set changed 0
-  set removed 0
+  set wired 0
   dict for {name pins} [net_pins] {
     if {[dict exists $before_pins $name] && [dict get $before_pins $name] eq $pins} continue
     incr changed
-    incr removed [unroute [$block findNet $name]]
+    if {[[$block findNet $name] getWire] ne "NULL"} { incr wired }
   }
-  puts "eco: $changed nets changed, wires of $removed removed"
+  puts "eco: $changed nets changed, $wired of them still with wires"
   global_route -end_incremental
+
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    incr removed [unroute $net]
+  }
+  puts "eco: wires of $removed signal nets removed, global routes kept"
 
   # New cells come without supply nets, so their rails are tied before the
   # router reads them.
@@ -450,7 +440,14 @@ if {$::env(ECO_ROUND) eq "report"} {
   }
   puts "eco: [dict size $slow] clock nets over $clock_slew_ps ps, $moved drivers moved, $added buffers added"
 
+  # Each register taken earlier pulls the mean earlier too, so the window is
+  # measured again until no register is late of it.
   unbuffer_late $late_pins
+  for {set pass 2} {$pass <= 4} {incr pass} {
+    set late_pins [off_registers 1]
+    if {[llength $late_pins] == 0} break
+    unbuffer_late $late_pins
+  }
   pad_early $early_pins
 
   # Setup and hold are repaired in the same round, so that the block is

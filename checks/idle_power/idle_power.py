@@ -35,6 +35,7 @@ COVERAGE_PCT    = 99.0
 COMPILE_LIMIT_S = 900
 RUN_LIMIT_S     = 600
 POWER_LIMIT_S   = 600
+POWER_RUNS      = 3
 
 FIGURES = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
 
@@ -49,15 +50,21 @@ SEQUENTIAL_MODELS = [
     (re.compile(r"^ICG"), "clock_gate_model"),
 ]
 
-# Liberty files by kit group, at the typical corner
-TT_LIBERTY = {
-    "AO":     "asap7sc7p5t_AO_{}_TT_nldm_211120.lib.gz",
-    "INVBUF": "asap7sc7p5t_INVBUF_{}_TT_nldm_220122.lib.gz",
-    "OA":     "asap7sc7p5t_OA_{}_TT_nldm_211120.lib.gz",
-    "SEQ":    "asap7sc7p5t_SEQ_{}_TT_nldm_220123.lib",
-    "SIMPLE": "asap7sc7p5t_SIMPLE_{}_TT_nldm_211120.lib.gz",
+# Liberty files by kit group, with the flavour and corner filled in
+LIBERTY = {
+    "AO":     "asap7sc7p5t_AO_{}_{}_nldm_211120.lib.gz",
+    "INVBUF": "asap7sc7p5t_INVBUF_{}_{}_nldm_220122.lib.gz",
+    "OA":     "asap7sc7p5t_OA_{}_{}_nldm_211120.lib.gz",
+    "SEQ":    "asap7sc7p5t_SEQ_{}_{}_nldm_220123.lib",
+    "SIMPLE": "asap7sc7p5t_SIMPLE_{}_{}_nldm_211120.lib.gz",
 }
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+# The ratio limit is the specification's at TT. The SRAM has a typical view
+# only, so its share at SS and FF is an estimate.
+CORNERS        = ("TT", "SS", "FF")
+JUDGED_CORNER  = "TT"
+MACRO_LIBERTY  = "fakeram_256x128.lib"
 
 
 class CheckFailure(Exception):
@@ -493,7 +500,7 @@ def split_vcd(vcd, windows, work):
 # Power
 # -----------------------------------------------------------------------------
 
-def typical_libraries(module):
+def corner_libraries(module, corner):
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise CheckFailure("FLOW_HOME is not set")
@@ -505,9 +512,9 @@ def typical_libraries(module):
             flavours.add(match.group(1))
     libraries = []
     for flavour in sorted(flavours):
-        for pattern in TT_LIBERTY.values():
-            libraries.append(os.path.join(folder, pattern.format(FLAVOURS[flavour])))
-    libraries.append(os.path.join(folder, "fakeram_256x128.lib"))
+        for pattern in LIBERTY.values():
+            libraries.append(os.path.join(folder, pattern.format(FLAVOURS[flavour], corner)))
+    libraries.append(os.path.join(folder, MACRO_LIBERTY))
     missing = [path for path in libraries if not os.path.isfile(path)]
     if missing:
         raise CheckFailure(f"Liberty file {missing[0]} not found")
@@ -546,35 +553,53 @@ def parse_power(log_path):
     return int(annotated[0]), groups
 
 
-def measure_power(netlist, spef, libraries, vcds, work):
-    processes = {}
-    for name, vcd in vcds.items():
-        environment = dict(os.environ, IDLE_POWER_LIBS=" ".join(libraries), IDLE_POWER_NETLIST=netlist,
-                           IDLE_POWER_SDC=os.path.join(ROOT, "flow", "crsic_func.sdc"),
-                           IDLE_POWER_SPEF=spef or "", IDLE_POWER_SCOPE=SCOPE, IDLE_POWER_VCD=vcd)
-        log_path = os.path.join(work, f"power_{name}.log")
-        command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
-                   os.path.join(HERE, "idle_power.tcl")]
-        log = open(log_path, "w")
-        processes[name] = (subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT,
-                                            cwd=work), log, log_path)
+# At most POWER_RUNS sessions run at once, one thread each, and every run
+# has its own time limit from its start.
+def measure_power(netlist, runs, work):
+    waiting = list(runs)
+    running = {}
     results = {}
-    deadline = time.time() + POWER_LIMIT_S
     failure = None
-    for name, (process, log, log_path) in processes.items():
-        try:
-            status = process.wait(timeout=max(1, deadline - time.time()))
-        except subprocess.TimeoutExpired:
-            process.kill()
-            process.wait()
-            status = None
+    while (waiting or running) and not failure:
+        while waiting and len(running) < POWER_RUNS:
+            key = waiting.pop(0)
+            corner, name = key
+            libraries, spef, vcd = runs[key]
+            environment = dict(os.environ, IDLE_POWER_LIBS=" ".join(libraries), IDLE_POWER_NETLIST=netlist,
+                               IDLE_POWER_SDC=os.path.join(ROOT, "flow", "crsic_func.sdc"),
+                               IDLE_POWER_SPEF=spef or "", IDLE_POWER_SCOPE=SCOPE, IDLE_POWER_VCD=vcd)
+            suffix = "" if corner == JUDGED_CORNER else "_" + corner
+            log_path = os.path.join(work, f"power_{name}{suffix}.log")
+            command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                       os.path.join(HERE, "idle_power.tcl")]
+            log = open(log_path, "w")
+            process = subprocess.Popen(command, env=environment, stdout=log, stderr=subprocess.STDOUT, cwd=work)
+            running[key] = (process, log, log_path, time.time())
+        time.sleep(1)
+        for key, (process, log, log_path, started) in list(running.items()):
+            label = f"{key[0]} {key[1]}"
+            status = process.poll()
+            if status is None:
+                if time.time() - started > POWER_LIMIT_S:
+                    process.kill()
+                    process.wait()
+                    log.close()
+                    del running[key]
+                    failure = failure or f"the {label} power run exceeded {POWER_LIMIT_S} s"
+                continue
+            log.close()
+            del running[key]
+            if status != 0:
+                failure = failure or f"the {label} power run ended with status {status}, see {log_path}"
+            else:
+                try:
+                    results[key] = parse_power(log_path) + (time.time() - started,)
+                except CheckFailure as error:
+                    failure = failure or str(error)
+    for process, log, _, _ in running.values():
+        process.kill()
+        process.wait()
         log.close()
-        if status is None:
-            failure = failure or f"the {name} power run exceeded {POWER_LIMIT_S} s"
-        elif status != 0:
-            failure = failure or f"the {name} power run ended with status {status}, see {log_path}"
-        else:
-            results[name] = parse_power(log_path)
     if failure:
         raise CheckFailure(failure)
     return results
@@ -583,22 +608,52 @@ def measure_power(netlist, spef, libraries, vcds, work):
 def main():
     parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power of the netlist")
     parser.add_argument("netlist", nargs="?", help="netlist (.v) or database (.odb); default: the flow's newest")
-    parser.add_argument("--spef", help="parasitics of the netlist")
+    parser.add_argument("--spef", action="append", default=[],
+                        help="parasitics of the netlist, once for every corner or once per corner in order")
+    parser.add_argument("--corner", nargs="+", choices=CORNERS, default=[JUDGED_CORNER],
+                        help=f"Liberty corners of the standard cells, all on one simulation; "
+                             f"the ratio is judged at {JUDGED_CORNER} (default: {JUDGED_CORNER})")
+    parser.add_argument("--build", default=BUILD, help=f"folder of the build products (default: {BUILD})")
     parser.add_argument("--swap-windows", action="store_true",
                         help="measure the idle window as full load and the other way round")
     arguments = parser.parse_args()
 
     started = time.time()
     try:
+        corners = list(dict.fromkeys(arguments.corner))
+        if len(arguments.spef) not in (0, 1, len(corners)):
+            raise CheckFailure(f"{len(arguments.spef)} SPEF files for {len(corners)} corners")
+        spef_paths = [os.path.abspath(path) for path in arguments.spef]
+        spefs = {corner: (spef_paths[min(index, len(spef_paths) - 1)] if spef_paths else None)
+                 for index, corner in enumerate(corners)}
+
         netlist = os.path.abspath(arguments.netlist or latest_netlist())
         if not os.path.isfile(netlist):
             raise CheckFailure(f"{netlist} not found")
-        work = os.path.join(BUILD, hashlib.sha256(netlist.encode()).hexdigest()[:12])
+        work = os.path.join(os.path.abspath(arguments.build), hashlib.sha256(netlist.encode()).hexdigest()[:12])
         os.makedirs(work, exist_ok=True)
         say(f"netlist {netlist}, work folder {work}")
         if netlist.endswith(".odb"):
             netlist = verilog_from_odb(netlist, work)
         binary, module, masters = build_simulation(netlist, work)
+
+        # Libraries and parasitics
+        libraries_by_corner = {}
+        for corner in corners:
+            libraries, flavours = corner_libraries(module, corner)
+            macro = MACRO_LIBERTY if corner == "TT" else f"{MACRO_LIBERTY} (TT, its only view)"
+            say(f"Liberty: {corner} {', '.join(flavours)} and {macro}, {len(libraries)} files")
+            libraries_by_corner[corner] = libraries
+        for spef in sorted(set(spefs.values()) - {None}):
+            if not os.path.isfile(spef):
+                raise CheckFailure(f"{spef} not found")
+        if len(set(spefs.values())) == 1 and spefs[corners[0]]:
+            say(f"parasitics {spefs[corners[0]]}")
+        elif len(set(spefs.values())) > 1:
+            for corner in corners:
+                say(f"parasitics at {corner}: {spefs[corner] or 'none, pin capacitance only'}")
+        else:
+            say("no SPEF given: wire load is left out, pin capacitance only")
 
         # A swapped run keeps its own outputs and shares the build
         outputs = os.path.join(work, "swapped" if arguments.swap_windows else "measured")
@@ -619,39 +674,57 @@ def main():
         say(f"VCD split in {time.time() - split_started:.0f} s: "
             + ", ".join(f"{name} {start} to {end} ns" for name, start, end in windows))
 
-        # Power
-        libraries, flavours = typical_libraries(module)
-        say(f"Liberty: TT {', '.join(flavours)} and fakeram_256x128.lib, {len(libraries)} files")
-        if arguments.spef:
-            if not os.path.isfile(arguments.spef):
-                raise CheckFailure(f"{arguments.spef} not found")
-            say(f"parasitics {arguments.spef}")
-        else:
-            say("no SPEF given: wire load is left out, pin capacitance only")
+        # Power, full runs first since they take longest
+        runs = {(corner, name): (libraries_by_corner[corner], spefs[corner], vcds[name])
+                for name in ("full", "idle") for corner in corners}
         power_started = time.time()
-        results = measure_power(netlist, arguments.spef, libraries, vcds, outputs)
+        results = measure_power(netlist, runs, outputs)
         say(f"power runs {time.time() - power_started:.0f} s")
         pins = expected_pins(module, masters)
-        for name in ("full", "idle"):
-            annotated = results[name][0]
-            say(f"{name}: {annotated} pins annotated from the VCD of {pins} connected cell pins")
-            if annotated < pins * COVERAGE_PCT / 100:
-                raise CheckFailure(f"{name}: VCD activity reached {annotated} of {pins} cell pins, "
-                                   f"under {COVERAGE_PCT:.0f}%")
-        standard = {}
-        print(f"{'window':8s} {'group':14s} {'internal_W':>12s} {'switching_W':>12s} {'leakage_W':>12s} "
-              f"{'total_W':>12s}")
-        for name in ("full", "idle"):
-            groups = results[name][1]
-            standard[name] = [sum(groups[group][i] for group in STANDARD_GROUPS) for i in range(4)]
-            macro = [sum(groups[group][i] for group in MACRO_GROUPS) for i in range(4)]
-            for label, row in (("standard", standard[name]), ("macro", macro), ("total", groups["Total"])):
-                print(f"{name:8s} {label:14s} " + " ".join(f"{value:12.4e}" for value in row))
-        full_total = standard["full"][3]
-        idle_total = standard["idle"][3]
-        if full_total <= 0:
-            raise CheckFailure("full-load standard-cell power is not positive")
-        ratio = 100 * idle_total / full_total
+        for corner in corners:
+            for name in ("full", "idle"):
+                annotated = results[(corner, name)][0]
+                say(f"{corner} {name}: {annotated} pins annotated from the VCD of {pins} connected cell pins")
+                if annotated < pins * COVERAGE_PCT / 100:
+                    raise CheckFailure(f"{corner} {name}: VCD activity reached {annotated} of {pins} cell pins, "
+                                       f"under {COVERAGE_PCT:.0f}%")
+
+        # Report
+        summary = {}
+        print(f"{'corner':6s} {'window':8s} {'group':14s} {'internal_W':>12s} {'switching_W':>12s} "
+              f"{'leakage_W':>12s} {'total_W':>12s}")
+        for corner in corners:
+            standard = {}
+            for name in ("full", "idle"):
+                groups = results[(corner, name)][1]
+                standard[name] = [sum(groups[group][i] for group in STANDARD_GROUPS) for i in range(4)]
+                macro = [sum(groups[group][i] for group in MACRO_GROUPS) for i in range(4)]
+                for label, row in (("standard", standard[name]), ("macro", macro), ("total", groups["Total"])):
+                    print(f"{corner:6s} {name:8s} {label:14s} " + " ".join(f"{value:12.4e}" for value in row))
+            if standard["full"][3] <= 0:
+                raise CheckFailure(f"{corner} full-load standard-cell power is not positive")
+            seconds = max(results[(corner, name)][2] for name in ("full", "idle"))
+            summary[corner] = (results[(corner, "full")][1]["Total"][3], standard["full"][3], standard["idle"][3],
+                               100 * standard["idle"][3] / standard["full"][3], seconds)
+
+        print()
+        print(f"{'corner':6s} {'full_total_mW':>14s} {'full_standard_mW':>17s} {'idle_standard_mW':>17s} "
+              f"{'idle_pct':>9s} {'power_s':>8s}")
+        for corner in corners:
+            full_total, full_standard, idle_standard, ratio, seconds = summary[corner]
+            print(f"{corner:6s} {full_total * 1e3:14.4f} {full_standard * 1e3:17.4f} {idle_standard * 1e3:17.4f} "
+                  f"{ratio:9.2f} {seconds:8.0f}")
+        estimated = [corner for corner in corners if corner != "TT"]
+        if estimated:
+            say(f"macro power at {', '.join(estimated)} is an estimate, since {MACRO_LIBERTY} "
+                f"has a TT view only")
+
+        # Verdict
+        if JUDGED_CORNER not in summary:
+            say(f"no verdict: the limit is judged at {JUDGED_CORNER}, which was not asked for "
+                f"({time.time() - started:.0f} s)")
+            return 0
+        _, full_total, idle_total, ratio, _ = summary[JUDGED_CORNER]
         print(f"full_power_mw {full_total * 1e3:.4f}")
         print(f"idle_power_mw {idle_total * 1e3:.4f}")
         print(f"idle_power_pct {ratio:.2f}")
