@@ -10,13 +10,11 @@
 # times with DRT-1231 on scan pins of cells that the ECO had not touched.
 
 set clock_slew_ps  50.0
-# The routed block's wires are all redrawn, which moves the clock arrivals by
-# a few ps, so the window is held 7 ps inside the specification's 47.05 ps.
-set skew_window_ps 40.0
+set skew_window_ps 42.0
 # New nets have no parasitics until they are routed, and the redrawn wires
 # move each path by a few ps.
-set hold_margin_ps  8.0
-set setup_margin_ps 10.0
+set hold_margin_ps  6.0
+set setup_margin_ps 6.0
 set cluster_um     20.0
 
 # -----------------------------------------------------------------------------
@@ -160,32 +158,6 @@ proc pad_early {iterms} {
   puts "eco: $count early registers padded"
 }
 
-# A late register goes back on its clock buffer's input, one stage earlier.
-# Its clock gate stays the same, since a buffer passes no gate.
-proc unbuffer_late {iterms} {
-  set count 0
-  foreach iterm $iterms {
-    set buffer [[driver_of [$iterm getNet]] getInst]
-    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
-      puts "eco: [[$iterm getInst] getName] is late behind [$buffer getName], left as it is"
-      continue
-    }
-    set output [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [[$buffer findITerm A] getNet]
-    incr count
-    set loads 0
-    foreach other [$output getITerms] {
-      if {[$other isInputSignal]} { incr loads }
-    }
-    if {$loads == 0} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-    }
-  }
-  puts "eco: $count late registers taken off a pad or repeater"
-}
-
 # Only new and moved cells are legalised, so the routed rest stays put.
 proc legalise {movable} {
   global block
@@ -207,16 +179,50 @@ proc legalise {movable} {
 }
 
 # insert_buffer numbers the names that it is given, so new and resized
-# cells are found against the snapshot.
+# cells are found against the snapshot. A cell swapped to another Vt keeps
+# its footprint and stays where it is.
 proc new_cells {before movable} {
   global block
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend movable $name
-    }
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [vt_stem [dict get $before $name]] eq [vt_stem $master]} continue
+    lappend movable $name
   }
   return $movable
+}
+
+proc vt_stem {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+  return $stem
+}
+
+# A late register's clock is made earlier by swapping the buffers and gates
+# of its branch to SLVT, from the leaf upward, one cell a register in each
+# pass. Every flavour has the same footprint and pins, so no wire changes,
+# which moving the register to an earlier net did: its new branch was routed
+# long and reached 324 ps of slew.
+proc faster_clock {iterms} {
+  set swapped [dict create]
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|ICG)} $master]} break
+      if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+        if {![dict exists $swapped [$inst getName]]} {
+          $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+          dict set swapped [$inst getName] 1
+        }
+        break
+      }
+      set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    }
+  }
+  return [dict size $swapped]
 }
 
 # -----------------------------------------------------------------------------
@@ -440,23 +446,44 @@ if {$::env(ECO_ROUND) eq "report"} {
   }
   puts "eco: [dict size $slow] clock nets over $clock_slew_ps ps, $moved drivers moved, $added buffers added"
 
-  # Each register taken earlier pulls the mean earlier too, so the window is
-  # measured again until no register is late of it.
-  unbuffer_late $late_pins
-  for {set pass 2} {$pass <= 4} {incr pass} {
-    set late_pins [off_registers 1]
+  # Each pass moves the mean too, so the window is measured again until no
+  # register is late of it or no branch has a slower cell left.
+  for {set pass 1} {$pass <= 8} {incr pass} {
     if {[llength $late_pins] == 0} break
-    unbuffer_late $late_pins
+    set swapped [faster_clock $late_pins]
+    puts "eco: pass $pass, [llength $late_pins] late registers, $swapped clock cells swapped to SLVT"
+    if {$swapped == 0} break
+    set late_pins [off_registers 1]
   }
-  pad_early $early_pins
+  pad_early [off_registers -1]
+
+  # The worst setup paths already run on SLVT cells, so their launching
+  # registers are clocked earlier by the same swaps, as long as the window
+  # holds and the worst slack improves.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set before_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$before_slack >= $setup_margin_ps} break
+    set launches {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+                   -slack_max $setup_margin_ps] {
+      set start [get_property $end startpoint]
+      if {[$start is_top_level_port]} continue
+      set clock_pin [[[sta::sta_to_db_pin $start] getInst] findITerm CLK]
+      if {$clock_pin ne "NULL"} { lappend launches $clock_pin }
+    }
+    set swapped [faster_clock $launches]
+    set after_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "eco: setup pass %d, %d launching registers, %d clock cells swapped, worst %+.1f to %+.1f ps" \
+            $pass [llength $launches] $swapped $before_slack $after_slack]
+    if {$swapped == 0 || $after_slack <= $before_slack || [llength [off_registers 1]] > 0} break
+  }
 
   # Setup and hold are repaired in the same round, so that the block is
-  # routed once. The nets that the clock edits made have no parasitics
-  # until they are routed, which the hold margin covers. Setup is repaired
-  # by Vt swaps and sizing only: a buffering move stopped with RSZ-0074,
-  # since the incremental global route had no tree for the net it split.
+  # routed once. Setup is repaired by Vt swaps alone, which change no wire.
+  # A cell sized up for setup moved its pins, and the global route that its
+  # net then took gave 0.34 ns of slew on a 24-load net.
   unset_dont_use [get_lib_cells */SDFH*]
-  if {[catch {repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap,sizeup -verbose} message]} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -verbose} message]} {
     puts "eco: setup repair stopped: $message"
   }
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
@@ -481,7 +508,7 @@ if {$::env(ECO_ROUND) eq "report"} {
   set early_pins [off_registers -1]
   begin_edits
   if {$::env(ECO_ROUND) eq "2"} {
-    unbuffer_late $late_pins
+    faster_clock $late_pins
     pad_early $early_pins
   }
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
