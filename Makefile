@@ -120,12 +120,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-# The ECO edits the router's result, writes 5_4_eco1.odb, and the final
-# stage takes it as 5_route.odb. The nets that the ECO changed get new global
-# routes, and the detailed router draws every signal net again inside the
-# global routes. Extraction runs in sessions of its own, since it rewrites
-# every wire and drops the router's patches, which broke the deck when an ECO
-# database was written after it.
+# The ECO edits the router's result and writes 5_4_eco1.odb. The nets that
+# it changed get new global routes, and the detailed router draws every
+# signal net again inside the global routes. A second round on that block's
+# own extraction swaps Vt flavours alone, which moves no wire, and writes
+# 5_4_eco2.odb, which the final stage takes as 5_route.odb. Extraction runs
+# in sessions of its own, since it rewrites every wire and drops the
+# router's patches, which broke the deck when an ECO database was written
+# after it.
 ECO_LIBS   = $(foreach group,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib, \
                $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
@@ -149,7 +151,11 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  $(OPENROAD) -exit flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco0_rcx.log
 	$(ECO_ENV) ECO_ROUND=1 ECO_IN=$(RESULTS)/5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco0.spef ECO_OUT=$(RESULTS)/5_4_eco1.odb \
 	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco1.log
-	cp $(RESULTS)/5_4_eco1.odb $(RESULTS)/5_route.odb
+	$(ECO_ENV) ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_SPEF=$(RESULTS)/5_4_eco1.spef \
+	  $(OPENROAD) -exit flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco1_rcx.log
+	$(ECO_ENV) ECO_ROUND=vt ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_SPEF=$(RESULTS)/5_4_eco1.spef ECO_OUT=$(RESULTS)/5_4_eco2.odb \
+	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco2.log
+	cp $(RESULTS)/5_4_eco2.odb $(RESULTS)/5_route.odb
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done

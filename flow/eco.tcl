@@ -15,6 +15,7 @@ set skew_window_ps 42.0
 # move each path by a few ps.
 set hold_margin_ps  6.0
 set setup_margin_ps 6.0
+set vt_margin_ps    3.0
 set cluster_um     20.0
 
 # -----------------------------------------------------------------------------
@@ -491,6 +492,32 @@ if {$::env(ECO_ROUND) eq "report"} {
   legalise [new_cells $before_cells $movable]
   figures edited
   finish_edits
+
+} elseif {$::env(ECO_ROUND) eq "vt"} {
+
+  # ---------------------------------------------------------------------------
+  # Vt swaps on the routed ECO block
+  # ---------------------------------------------------------------------------
+
+  # The redrawn wires move each path by a few ps, and the scan_en tree of the
+  # first round's block came out 8 ps slower than its timer read. This round
+  # reads the routed ECO block's own extraction and repairs setup by Vt swaps
+  # alone. They keep every wire, so the block needs no route, and its timer
+  # reads the parasitics that sign-off reads.
+  # The global router's callbacks crash on a swap (signal 11 in addDirtyNet)
+  # unless its incremental mode is open, though nothing is routed again.
+  figures routed
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells */SDFH*]
+  if {[catch {repair_timing -setup -setup_margin $vt_margin_ps -sequence vt_swap -verbose} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
+  figures edited
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
+    report_checks -corner $corner -path_delay min -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
+  }
+  write_db $::env(ECO_OUT)
 
 } else {
 
