@@ -47,7 +47,7 @@ INPUTS_place     = $(STAMPS)/gpl.hash flow/place_repair.tcl
 INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl \
                    flow/clock_sram.tcl flow/clock_report.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl flow/scan_enable.tcl
-INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/route.tcl flow/scan_enable.tcl flow/crsic_func.sdc
+INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/route.tcl flow/scan_enable.tcl flow/crsic_func.sdc
 INPUTS_final     = $(STAMPS)/eco.hash flow/final.tcl
 
 $(STAMPS)/%.hash: FORCE
@@ -123,8 +123,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # The ECO edits the router's result and writes 5_4_eco1.odb. The nets that
 # it changed get new global routes, and the detailed router draws every
 # signal net again inside the global routes. A second round on that block's
-# own extraction swaps Vt flavours alone, which moves no wire, and writes
-# 5_4_eco2.odb, which the final stage takes as 5_route.odb. Extraction runs
+# own extraction chooses Vt swaps alone, eco_swap.tcl makes them by odb,
+# which moves no wire, and writes 5_4_eco2.odb, which the final stage takes
+# as 5_route.odb. Extraction runs
 # in sessions of its own, since it rewrites every wire and drops the
 # router's patches, which broke the deck when an ECO database was written
 # after it.
@@ -153,8 +154,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco1.log
 	$(ECO_ENV) ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_SPEF=$(RESULTS)/5_4_eco1.spef \
 	  $(OPENROAD) -exit flow/eco_extract.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco1_rcx.log
-	$(ECO_ENV) ECO_ROUND=vt ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_SPEF=$(RESULTS)/5_4_eco1.spef ECO_OUT=$(RESULTS)/5_4_eco2.odb \
+	$(ECO_ENV) ECO_ROUND=vt ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_SPEF=$(RESULTS)/5_4_eco1.spef ECO_SWAPS=$(RESULTS)/5_4_eco2.swaps \
 	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco2.log
+	ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_SWAPS=$(RESULTS)/5_4_eco2.swaps ECO_OUT=$(RESULTS)/5_4_eco2.odb \
+	  $(OPENROAD) -exit flow/eco_swap.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco2_swap.log
 	cp $(RESULTS)/5_4_eco2.odb $(RESULTS)/5_route.odb
 	touch $@
 

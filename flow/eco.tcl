@@ -502,11 +502,14 @@ if {$::env(ECO_ROUND) eq "report"} {
   # The redrawn wires move each path by a few ps, and the scan_en tree of the
   # first round's block came out 8 ps slower than its timer read. This round
   # reads the routed ECO block's own extraction and repairs setup by Vt swaps
-  # alone. They keep every wire, so the block needs no route, and its timer
-  # reads the parasitics that sign-off reads.
+  # alone, which its timer then reads with the parasitics that sign-off
+  # reads. repair_timing removes the wires of every net on a cell that it
+  # swaps, which left two nets open, so this session only lists the swaps,
+  # and eco_swap.tcl makes them on the routed database with odb alone.
   # The global router's callbacks crash on a swap (signal 11 in addDirtyNet)
   # unless its incremental mode is open, though nothing is routed again.
   figures routed
+  set before_cells [snapshot]
   global_route -start_incremental
   unset_dont_use [get_lib_cells */SDFH*]
   if {[catch {repair_timing -setup -setup_margin $vt_margin_ps -sequence vt_swap -verbose} message]} {
@@ -517,7 +520,24 @@ if {$::env(ECO_ROUND) eq "report"} {
     report_checks -corner $corner -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
     report_checks -corner $corner -path_delay min -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
   }
-  write_db $::env(ECO_OUT)
+
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before_cells $name]} {
+      error "eco: $name is new, and this round may only swap Vt flavours"
+    }
+    if {[dict get $before_cells $name] eq $master} continue
+    if {[vt_stem [dict get $before_cells $name]] ne [vt_stem $master]} {
+      error "eco: $name went from [dict get $before_cells $name] to $master, not a Vt swap"
+    }
+    lappend swaps [list $name $master]
+  }
+  set channel [open $::env(ECO_SWAPS) w]
+  puts $channel [join $swaps \n]
+  close $channel
+  puts "eco: [llength $swaps] Vt swaps listed in $::env(ECO_SWAPS)"
 
 } else {
 

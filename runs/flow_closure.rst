@@ -192,3 +192,89 @@ after the third stop. The report of changed nets read "wires of 0
 removed", so the changed nets kept their old wires into the route; that is
 the first thing to look at. The final stage therefore still takes the
 router's block, and the misses of sign-off run 4 stay open.
+
+10. ECO with every wire redrawn
+-------------------------------
+
+The ECO's changed nets had already lost their wires when the route started
+(its report now reads "1157 nets changed, 0 of them still with wires"),
+while every other net kept the router's wires, and the incremental route
+stopped on pins of that mix. From commit 6ade8ea the changed nets get new
+global routes, every signal wire is removed, and the detailed router draws
+them again inside the kept global routes, as the route stage does. That
+route ended with no violation after five passes, in 38 minutes and 30 GB on
+twelve threads::
+
+    [INFO DRT-0199]   Number of violations = 14837.   (first pass; the route stage had 14,799)
+    eco: detailed route left 0 violations
+
+The first round to use it (commit 6ade8ea, sign-off run 6) still moved late
+registers to an earlier clock net and sized cells up for setup. Neither
+change was visible to its timer, which reads the old extraction, and
+sign-off found both::
+
+    fail slew/func/TT: 316.71 ps (at most 60), est_wdata[72]$_DFF_P_/CLK; 148 of 9622 pins over
+    fail slew/func/SS: 9 pins over; worst _76751_/A1 0.3397 ns (at most 0.32)
+    fail hold/func/FF: -0.067159 ns (at least 0), ... to est_wdata[74]$_DFF_P_/SI; 225 of 29690 endpoints miss
+
+The register ``est_wdata[74]`` hung on ``clknet_3_5_0__48232_``, whose
+driver stood 96 um away, and its clock took 107 ps of wire. The driver of
+the 24-load net ``net8508`` had been sized up, its net took a new global
+route, and the next buffer saw 0.33 ns of slew (setup -13.6 ps at SS).
+
+Buffers, clock gates and flops of every Vt flavour share one footprint and
+one set of pins, so a swap changes no wire. From commit 4451242 a late
+register's clock branch is made faster by swaps to SLVT, one cell a register
+in each pass from the leaf upward, and setup is repaired by Vt swaps alone.
+The worst setup paths already ran on SLVT cells, so their launching
+registers' branches are swapped as well. The round read::
+
+    eco: pass 1, 93 late registers, 27 clock cells swapped to SLVT
+    eco: pass 2, 26 late registers, 23 clock cells swapped to SLVT
+    eco: setup pass 1, 5 launching registers, 5 clock cells swapped, worst -1.4 to +7.5 ps
+    [INFO RSZ-0032] Inserted 17 hold buffers.
+    eco edited   setup +7.5 ps  hold +6.0 ps  ... slow -35.7/+41.9 ... (0 over 47.05)
+
+Sign-off run 7 judged that block: hold, port skew and slew passed at every
+corner, and setup missed by 0.5 ps at SS on two scan-enable pins, whose
+scan_en tree came out 8 ps slower once redrawn. A second round (commit
+d4da04d) reads the extraction of the routed ECO block and repairs setup by
+Vt swaps alone, with no route. One swap (``place10376``, BUFx10 to SLVT)
+moved its timer from -3.4 to +8.6 ps. The global router's database
+callbacks crashed that round at the first swap (signal 11 in
+``grt::GlobalRouter::addDirtyNet``) until the round opened the router's
+incremental mode, as the first round does.
+
+Sign-off run 8 then passed slack at every corner and mode, but found the
+two nets of the swapped buffer open::
+
+    fail opens: 2 of 64396 nets open: net10379 (place10374/A on M1 at 68.347 178.002 um does not
+         reach place10378/A), net10375 (cancel_prev[125]$_SDFF_PP0_/SE on V1 ... does not reach place10376/Y)
+
+repair_timing removes the wires of every net on a cell that it changes,
+although the LEF pins of all 212 cells are the same in the L, R and SL
+libraries (compared by script). This is also why the first round's changed
+nets had no wires. The second round therefore only lists its swaps, and
+flow/eco_swap.tcl makes them on the routed database by odb, which keeps the
+wires, and fails if any net loses one.
+
+=========================  ============  ============  ============  ============
+Figure                     Routed block  First round   Run 7         Second round
+                           (timer)       (timer)       (sign-off)    (timer)
+=========================  ============  ============  ============  ============
+Setup WNS                  -1.4 ps       +7.5 ps       -0.5 ps       +8.6 ps
+Hold WNS                   -20.0 ps      +6.0 ps       pass          +0.7 ps
+Registers off the mean,    -23.9/+65.6   -35.7/+41.9   pass          -35.7/+42.0
+SS                         ps            ps                          ps
+Clock-pin slew             42.9 ps       42.9 ps       pass          42.2 ps
+=========================  ============  ============  ============  ============
+
+The timer loads the three corners in one session and reads hold at FF about
+9 ps worse than sign-off does.
+
+On the main build the first round of commit 4451242 was started by make
+inside the project checks of sign-off run 6, because flow/eco.tcl was
+edited while that make ran; the round's code is the same in commit d4da04d.
+The second round was run on that database by its own command outside make,
+and the ECO stamp was then set by hand (`make -s` of the stage's hash, then
+touch). The release run built every stage by make from an empty folder.

@@ -164,3 +164,57 @@ same run: every hand-off SDC matched the flow's port slacks within 0.005 ps,
 the LEF read back as 161.298 x 241.110 um with its supply pins on M8 and M9,
 and clock-to-output of m_est_tlast read 314.3, 391.0 and 526.7 ps at FF, TT
 and SS.
+
+
+6. Run on the first redrawn ECO block
+-------------------------------------
+
+The sixth run (`make signoff` on commit 6ade8ea) judged the first ECO block
+whose wires were all redrawn. Its late registers had been moved to earlier
+clock nets and four cells sized up for setup::
+
+    SIGNOFF FAIL crsic (not signed off): 25 passed; failed: clocks, electrical, record; open: slack
+
+Clock-pin slew reached 316.7 ps at TT on 148 pins, port skew 65.3, 69.3 and
+77.5 ps at SS, TT and FF, data slew 0.340 ns at SS on nine pins of one
+24-load net, setup -13.6 ps and hold -67.2 ps at FF (225 endpoints). DRC,
+LVS and routing passed. The causes are in runs/flow_closure.rst, section 10.
+The project checks of that make were stopped: flow/eco.tcl was edited while
+it ran, and its checks began the ECO stage again.
+
+
+7. Run on the ECO block with Vt swaps on the clock
+--------------------------------------------------
+
+The seventh run (`signoff run --record` inside `make signoff` on commit
+4451242) judged the block of the ECO's first round with its clock branches
+made faster by Vt swaps::
+
+    SIGNOFF FAIL crsic (not signed off): 26 passed; failed: slack, clocks
+
+Hold passed at every corner and mode, port skew at SS, TT and FF, and slew
+on every pin, so clocks and slack failed only on their pending rows, which
+nothing failed under any more. Setup missed by 0.5 ps at SS::
+
+    fail setup/func/SS: -0.000548 ns (at least 0), scan_en to g_lane[3].u_lane.estimate[0][31]$_DFF_P_/SE;
+         2 of 29940 endpoints miss
+
+DRC, LVS, routing, electrical, IR drop and power passed. The runs/signoff.csv
+that this run wrote was not kept, since the next run judged a changed block.
+The project checks of that make were stopped after the sign-off command, so
+that the ECO's second round could be added.
+
+
+8. Run on the block with the second round's swap
+------------------------------------------------
+
+The eighth run (`signoff run --record`, after `make final views`, on commit
+d4da04d) judged the block after the ECO's second round. Slack passed all 36
+items, electrical, clocks up to that point and crossings passed, and LVS
+failed on the two nets of the one swapped buffer, whose wires repair_timing
+had removed::
+
+    fail opens: 2 of 64396 nets open: net10379 (...), net10375 (...)
+    fail SS: 2 of 64172 loaded nets have no or partial parasitics (unrouted or open?): net10379, net10375
+
+The run was stopped after LVS, and its runs/signoff.csv was not kept.
