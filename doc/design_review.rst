@@ -207,6 +207,14 @@ The findings, their fixes and the tests that cover them are listed below.
      - ``make bench-guard``, ``make bench-guard-bad``
 
 
+Every bench run named in the table passed in sign-off run 9 (bench, 15 of
+15 items, with gatesim, crossings and mutants passing), and ``make
+check-xcheck`` passed on the same block. The runs outside CI (``make
+bench-long``: ``bench-jitter``, ``bench-symbols``, ``bench-guard`` and their
+bad companions) were last run as recorded in run record *Verification runs
+outside sign-off*, and not again on the ECO's block, since the RTL is the same.
+
+
 3 Checked without a fault
 =========================
 
@@ -253,9 +261,20 @@ The design has changed in the ways listed below since the review.
        section 12.1)
      - Replaces the outline of 150 by 225 um and the placement run's
        154.656 by 232.200 um.
-   * - The SRAM clock branch 50 ps ahead of the registers is not built.
-     - Clock tree run (same record, section 5)
-     - The SRAM read and write paths assume the branch, so their margins
-       are open.
+   * - The SRAMs are clocked by a branch of their own from the trunk,
+       placed by script beside each macro's clock pin.
+     - Closure run, tree stage (run record *Closure run of the crsic block
+       on the fixed outline*, section 3)
+     - Each SRAM is clocked 44.9 to 55.0 ps ahead of the register mean at
+       SS on placement parasitics, as the SRAM read and write paths assume.
+   * - The last violations are fixed by an ECO of two rounds on the routed
+       block: Vt swaps on the clock branches of late registers and of the
+       worst setup paths' launches, hold buffers with every wire redrawn
+       inside the kept global routes, then Vt swaps alone on the block's
+       own extraction.
+     - Sign-off runs 6 to 8 (run record *Sign-off runs of the crsic block*,
+       sections 6 to 8, and the closure record, section 10)
+     - Moving registers between clock nets and sizing cells up changed
+       wires that the ECO's timer could not see, and both were dropped.
 
 No review of these changes is recorded.

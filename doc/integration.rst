@@ -156,14 +156,19 @@ With L the mean insertion delay of the port's clock at the corner (section 12)
 and S the block share above, the models meet the budgets when their figures
 stay within the limits below.
 
-========================  ========================================  =======================
+========================  ========================================  ==============================
 Arc in the Liberty        Limit                                     Worst figure
-========================  ========================================  =======================
-Setup at an input         at most S - L, at SS                      not read out
-Hold at an input          at most L - 8 ps, at FF                   not read out
-Clock to output, late     at most S + L, at SS                      not read out
-Clock to output, early    at least L + 8 ps, at FF                  not read out
-========================  ========================================  =======================
+========================  ========================================  ==============================
+Setup at an input         at most S - L, at SS                      54.8 ps (scan_en)
+Hold at an input          at most L - 8 ps, at FF                   45.8 ps (apb_pwdata[0])
+Clock to output, late     at most S + L, at SS                      709.3 ps (m_grid_tdata[28])
+Clock to output, early    at least L + 8 ps, at FF                  322.6 ps (m_est_tdata[43])
+========================  ========================================  ==============================
+
+The worst figures are read from the models of sign-off run 9's block by
+``make views-arcs`` (flow/views/liberty_arcs.py), which takes S from the
+``func`` SDC and L from the views. Every limit holds at SS, TT and FF, with
+at least 20.0 ps of margin (hold at an input, FF).
 
 
 6 Output streams
@@ -310,9 +315,9 @@ The views carry the following limits.
   the netlist with its SPEF and SDC.
 * The models hold only the late clock-to-output. A top that reads hold from
   them takes the smaller of the rise and fall figures of those tables, which
-  is optimistic: at FF, ``m_est_tdata[43]`` has 62.8 ps of margin in the model
-  against 40.0 ps of hold slack on the netlist under the block's SDC (views of
-  sign-off run 5). The netlist with its SPEF and SDC is the reference for
+  is optimistic: at FF, ``m_est_tdata[43]`` has 64.2 ps of margin in the model
+  against 41.4 ps of hold slack on the netlist under the block's SDC (sign-off
+  run 9). The netlist with its SPEF and SDC is the reference for
   hold at the block's outputs.
 * Setup and hold at the inputs are single values for an ideal edge at the
   pin, and do not follow the slew that the top delivers.
@@ -326,59 +331,74 @@ The views carry the following limits.
 12 Figures per corner
 =====================
 
-The figures below come from sign-off run 5 (``make signoff`` on commit
-1777230, the closure run's block on the fixed outline), which did not sign
-the block off: the misses are listed in the README. No release run has
-been made. The timing figures of each mode and corner are listed below.
+The figures below come from sign-off run 9 (``signoff run --record`` after
+``make final views`` on commit 737dddb), which signed the block off, and
+from the hand-off views of the same block. The timing figures of each mode
+and corner are listed below.
 
 =====  ======  ===============  ===============  ===============  ===============  ==================
 Mode   Corner  Setup WNS        Setup TNS        Hold WNS         Hold TNS         Port-register skew
 =====  ======  ===============  ===============  ===============  ===============  ==================
-func   SS      -1.4 ps          -1.6 ps          -6.0 ps          -9.2 ps          65.6 ps
-func   TT      +108.7 ps        0.0 ps           -5.7 ps          -8.2 ps          53.3 ps
-func   FF      +156.1 ps        0.0 ps           -11.2 ps         -383.4 ps        45.0 ps
-shift  SS      +787.5 ps        0.0 ps           -6.0 ps          -6.0 ps          44.2 ps
-shift  TT      +839.9 ps        0.0 ps           -5.7 ps          -7.3 ps          29.7 ps
-shift  FF      +867.9 ps        0.0 ps           -11.2 ps         -383.3 ps        26.2 ps
+func   SS      +8.6 ps          0.0 ps           +6.9 ps          0.0 ps           42.0 ps
+func   TT      +105.7 ps        0.0 ps           +6.1 ps          0.0 ps           29.4 ps
+func   FF      +153.2 ps        0.0 ps           +0.7 ps          0.0 ps           29.0 ps
+shift  SS      +787.2 ps        0.0 ps           +6.9 ps          0.0 ps           37.8 ps
+shift  TT      +839.7 ps        0.0 ps           +6.1 ps          0.0 ps           29.4 ps
+shift  FF      +867.7 ps        0.0 ps           +0.7 ps          0.0 ps           26.1 ps
 =====  ======  ===============  ===============  ===============  ===============  ==================
 
-The clock insertion delays from the block's pins and the largest slew at a
-register clock pin are listed below.
+The port-register skew limit is 47.05 ps in ``func`` and 500 ps in
+``shift``. The clock insertion delays from the block's pins and the largest
+slew at a register clock pin, as the hand-off views give them, are listed
+below.
 
 =============  ======  ===============  ===============  ===============  ===============
 Clock          Corner  Mean             Earliest         Latest           Clock-pin slew
 =============  ======  ===============  ===============  ===============  ===============
-``clk``        SS      401.7 ps         377.8 ps         467.4 ps         42.9 ps
-``clk``        TT      306.5 ps         288.0 ps         359.9 ps         36.3 ps
-``clk``        FF      252.8 ps         238.1 ps         297.8 ps         34.1 ps
-``apb_clk``    SS      123.6 ps         120.2 ps         125.9 ps         27.4 ps
-``apb_clk``    TT      92.0 ps          89.6 ps          93.9 ps          22.7 ps
-``apb_clk``    FF      74.3 ps          71.9 ps          77.1 ps          21.3 ps
+``clk``        SS      394.5 ps         358.8 ps         436.3 ps         42.2 ps
+``clk``        TT      302.3 ps         277.5 ps         331.6 ps         35.7 ps
+``clk``        FF      250.4 ps         233.1 ps         279.4 ps         33.5 ps
+``apb_clk``    SS      123.2 ps         119.7 ps         125.2 ps         27.3 ps
+``apb_clk``    TT      91.6 ps          89.0 ps          93.4 ps          22.5 ps
+``apb_clk``    FF      73.8 ps          71.3 ps          76.7 ps          21.1 ps
 =============  ======  ===============  ===============  ===============  ===============
 
-Power at full load (back-to-back symbols at four passes) and at idle, and the
-static IR drop of each rail with its share of the chip's 2%, are listed below.
+Power at full load (back-to-back symbols at four passes) and at idle is
+listed below. Sign-off measures power at TT only, on its own activity. The
+project's idle-power check (``make check-idle-power``) simulates the routed
+netlist once and reports every corner on that activity, with the SRAM on its
+typical model at each corner, so its macro share (14.27 mW at full load,
+1.03 mW at idle) is an estimate.
 
-======  ===============  ===============  ===============  ===============  ===============  ===============
-Corner  Power, full      Power, idle      Drop, VDD        Share of 2%      Drop, VSS        Share of 2%
-======  ===============  ===============  ===============  ===============  ===============  ===============
-SS      not measured     not measured     not measured     \-               not measured     \-
-TT      47.51 mW         1.87 mW          1.27%            63%              0.53%            26%
-FF      not measured     not measured     not measured     \-               not measured     \-
-======  ===============  ===============  ===============  ===============  ===============  ===============
+======  ===============  ===============  ===============  ===============  ===============
+Corner  Full load,       Full load,       Standard cells,  Standard cells,  Idle share
+        sign-off         project check    full load        idle
+======  ===============  ===============  ===============  ===============  ===============
+SS      not measured     34.80 mW         20.53 mW         2.86 mW          13.9%
+TT      47.60 mW         38.17 mW         23.91 mW         1.92 mW          8.0%
+FF      not measured     45.60 mW         31.33 mW         2.43 mW          7.7%
+======  ===============  ===============  ===============  ===============  ===============
 
-Full-load power is the whole block on the bench's workload (27.83 mW of it
-the SRAM model, an estimate). Idle power is the standard cells alone, with
-the clock running and no symbol, against 23.82 mW of standard-cell power at
-full load (7.87%, from the project's idle-power check on the same netlist).
-Sign-off measures power and IR drop at TT only. The size of the routed block
-is listed below.
+The specification's idle limit of 12% applies at TT, where the check passes.
+The kit's SS library is characterised at 100 C, so leakage alone gives the
+SS idle share. The two TT totals differ in their activity (27.83 mW of the
+sign-off figure is the SRAM model), and the difference was not traced
+further. The static IR drop of each rail with its share of the chip's 2% is
+listed below. Sign-off measures it at TT only.
+
+======  ===============  ===============  ===============  ===============
+Corner  Drop, VDD        Share of 2%      Drop, VSS        Share of 2%
+======  ===============  ===============  ===============  ===============
+TT      1.32%            66%              0.53%            26%
+======  ===============  ===============  ===============  ===============
+
+The size of the routed block is listed below.
 
 ==========================  ===============
 Item                        Value
 ==========================  ===============
-Placed cells                64,134 (fill, tap and decap cells aside)
-Standard-cell area          9,358.3 um2
+Placed cells                64,212 (fill, tap and decap cells aside)
+Standard-cell area          9,363.9 um2
 Macro area                  11,235.8 um2
 Utilisation                 54.2% of the 38,026 um2 core
 ==========================  ===============

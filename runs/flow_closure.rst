@@ -113,15 +113,15 @@ The ECO's timer (flow/eco.tcl, make eco-report) reads the block's own
 extraction once for each corner. On the router's block it gave the figures
 below beside those of sign-off run 4 on the same routing.
 
-=============================  ==================  ==================
-Figure                         Flow (ECO timer)    Sign-off run 4
-=============================  ==================  ==================
-Setup, func, SS (ps)           -1.4                -1.4
-Worst hold, all corners (ps)   -20.0               -11.2
-Registers late of the window   41                  30 at SS, 11 at TT
-Latest register, SS (ps)       +65.6               +65.6
-Worst clock-pin slew (ps)      42.9 (worst corner) 36.3 (TT)
-=============================  ==================  ==================
+=============================  ====================  ==================
+Figure                         Flow (ECO timer)      Sign-off run 4
+=============================  ====================  ==================
+Setup, func, SS (ps)           -1.4                  -1.4
+Worst hold, all corners (ps)   -20.0                 -11.2
+Registers late of the window   41                    30 at SS, 11 at TT
+Latest register, SS (ps)       +65.6                 +65.6
+Worst clock-pin slew (ps)      42.9 (worst corner)   36.3 (TT)
+=============================  ====================  ==================
 
 Setup and the latest register agree exactly. The flow reads hold 8.8 ps
 worse than sign-off; the cause of that difference was not looked into, and

@@ -1,5 +1,5 @@
 Sign-off runs of the crsic block
-===============================
+================================
 
 1. First complete run
 ---------------------
@@ -218,3 +218,36 @@ had removed::
     fail SS: 2 of 64172 loaded nets have no or partial parasitics (unrouted or open?): net10379, net10375
 
 The run was stopped after LVS, and its runs/signoff.csv was not kept.
+
+
+9. Signed-off run
+-----------------
+
+The ninth run (`signoff run --record` after `make final views` on commit
+737dddb) judged the block whose ECO second round made its one Vt swap by
+odb, keeping the wires::
+
+    eco_swap: 1 swaps, 64172 nets with wires before and 64172 after
+    SIGNOFF PASS crsic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It renewed runs/signoff.csv. The worst paths of each mode, corner and clock
+are in runs/signoff_paths.txt, generated from this run by
+flow/path_excerpts.py. Against run 5, the last run on the router's block:
+
+==========================  ==============  ==============
+Figure                      Run 5           Run 9
+==========================  ==============  ==============
+Setup WNS, SS               -1.4 ps         +8.6 ps
+Hold WNS, SS / TT / FF      -6.0 / -5.7 /   +6.9 / +6.1 /
+                            -11.2 ps        +0.7 ps
+Port skew, SS / TT / FF     65.6 / 53.3 /   42.0 / 29.4 /
+                            45.0 ps         29.0 ps
+Clock-pin slew, TT          36.3 ps         35.7 ps
+Standard-cell area          9,358.3 um2     9,363.9 um2
+Power, TT                   47.51 mW        47.60 mW
+IR drop, VDD / VSS          1.27 / 0.53%    1.32 / 0.53%
+DRC, LVS                    0, 7 of 7       0, 7 of 7
+==========================  ==============  ==============
+
+The project checks ran on the same block by `make checks`; their figures
+are in the README and in the integration notes, section 12.

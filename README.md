@@ -13,50 +13,48 @@ registers doc/interface.rst, and the integration notes doc/integration.rst.
 
 ## Status
 
-The block is **not signed off**. The last sign-off run, run 5 (`make signoff
-SIGNOFF_FLAGS=--record` on commit 1777230), judged the router's block of
-the closure run on the outline fixed at RTL freeze and ended in SIGNOFF FAIL
-with 26 checks passed. What failed is setup (-1.4 ps at SS), hold (-6.0 ps
-at SS, -11.2 ps at FF) and port skew (65.6 ps at SS), all listed in
-signoff/pending, and the record check, only because two pending rows for
-the recorded outline were no longer needed once the run renewed
-runs/signoff.csv; those rows are removed since (runs/signoff.rst,
-section 5). The RTL is frozen at commit
-f9702b0 (runs/rtl_freeze.rst). The closure run was built from an empty
-build folder: synthesis to the tree stage from commit e19a8bf, global and
-detailed routing from commit 5f43f6d, and the final stage from commit
-14e9ddb (runs/flow_closure.rst). Figures that rest on the typical-only SRAM
-model are estimates.
+The block is **signed off**: sign-off run 9 (`signoff run signoff/crsic.toml
+--record` after `make final views` on commit 737dddb) ended in SIGNOFF PASS
+with 28 checks passed, none failed and no row in signoff/pending. It judged
+the closure run's block on the outline fixed at RTL freeze after the ECO's
+two rounds (runs/signoff.rst, section 9; runs/flow_closure.rst, section 10).
+The RTL is frozen at commit f9702b0 (runs/rtl_freeze.rst). Synthesis to
+the route stage ran from an empty build folder in the closure run; the ECO
+and the later stages ran from commit 737dddb's scripts, the ECO's second
+round by its own command with the stage's stamp set by hand. Release 1.0
+is not recorded yet: it needs `make signoff` and `signoff run --release`
+from an empty build folder on the released commit. Figures that rest on the
+typical-only SRAM model are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | **-1.4 ps** (func, 2 endpoints), +108.7 ps at TT | sign-off run 5 |
-| Hold at every corner | slack >= 0 | **-6.0 ps at SS, -5.7 ps at TT** (scan_in[4]), **-11.2 ps at FF** (116 scan SI endpoints) | sign-off run 5 |
-| Port registers within 5% of the period of the mean clock arrival | 47.05 ps | **65.6 ps at SS** (30 of 9,469), **53.3 ps at TT** (11), 45.0 ps at FF | sign-off run 5 |
-| Register clock-pin slew at TT | at most 60 ps | 36.3 ps | sign-off run 5 |
-| Buffer at every switching port | every port | every port, the 26 scan ports included | sign-off run 5 |
+| Compute clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +8.6 ps (func), +105.7 ps at TT, +153.2 ps at FF | sign-off run 9 |
+| Hold at every corner | slack >= 0 | +6.9 ps at SS, +6.1 ps at TT, +0.7 ps at FF | sign-off run 9 |
+| Port registers within 5% of the period of the mean clock arrival | 47.05 ps | 42.0 ps at SS, 29.4 ps at TT, 29.0 ps at FF (9,469 registers) | sign-off run 9 |
+| Register clock-pin slew at TT | at most 60 ps | 35.7 ps | sign-off run 9 |
+| Buffer at every switching port | every port | every port, the 26 scan ports included | sign-off run 9 |
 | SRAMs clocked ahead of the register mean | about 50 ps | 44.9 to 55.0 ps at SS, 38.1 to 46.9 ps at FF (placement parasitics) | closure run, tree stage |
-| Latency, isolated four-pass symbol | at most 2,100 cycles | 1,898 cycles | sign-off run 5, bench |
-| Back-to-back symbols at four passes | (engine-bound) | 1,896 cycles a symbol | sign-off run 5, bench |
-| Placed cells | about 50,000 (corrected planned size 53,900 synthesised, 63,300 placed) | 53,879 after synthesis | sign-off run 5 |
-| Outline | fixed at RTL freeze: die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | sign-off run 5 |
-| Utilisation | 54% | 9,358.3 um2 of standard cells and 11,235.8 um2 of macros, 54.2% of the core | sign-off run 5 |
+| Latency, isolated four-pass symbol | at most 2,100 cycles | 1,898 cycles | sign-off run 9, bench |
+| Back-to-back symbols at four passes | (engine-bound) | 1,896 cycles a symbol | sign-off run 9, bench |
+| Placed cells | about 50,000 (corrected planned size 53,900 synthesised, 63,300 placed) | 53,879 after synthesis, 64,212 placed | sign-off run 9 |
+| Outline | fixed at RTL freeze: die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | sign-off run 9 |
+| Utilisation | 54% | 9,363.9 um2 of standard cells and 11,235.8 um2 of macros, 54.2% of the core | sign-off run 9 |
 | Spare gates | about 0.5% of the cells | 336 gates in 56 groups, 0.53% | closure run |
-| Static IR drop | within 2% per rail | 1.27% VDD, 0.53% VSS | sign-off run 5 |
-| Power at full load, TT | (reported) | 47.51 mW (27.83 mW of it the SRAM model, an estimate) | sign-off run 5 |
-| Signal layers | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | sign-off run 5 |
-| Router and deck violations | none | 0 and 0 | closure run, sign-off run 5 |
-| LVS | every item | 7 of 7 | sign-off run 5 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 5 |
+| Static IR drop | within 2% per rail | 1.32% VDD, 0.53% VSS | sign-off run 9 |
+| Power at full load, TT | (reported) | 47.60 mW (27.83 mW of it the SRAM model, an estimate) | sign-off run 9 |
+| Signal layers | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | sign-off run 9 |
+| Router and deck violations | none | 0 and 0 | sign-off run 9 |
+| LVS | every item | 7 of 7 | sign-off run 9 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 9 |
 | CI time | about 20 minutes | 11.7 minutes at four threads | runs/ci_time.rst |
 
-The project's own checks ran inside sign-off run 5 (`make checks`, each with
-its bad companion failing as it should) on the closure run's final netlist
-and database, and all passed: clock gating 98.7% of the flops (at least 90%), SLVT 13.5% of the
-cells (at most 35%), the scan shift simulation of the routed netlist, the
-four-state power-up, and idle power at 7.87% of full load (at most 12%,
-routed netlist with SPEF at TT). The routed clock report is in
-runs/flow_closure.rst, section 7.
+The project's own checks ran on the final netlist and database of the same
+block (`make checks`, each with its bad companion failing as it should) and
+all passed: clock gating 98.7% of the flops (at least 90%), SLVT 13.6% of the
+cells (at most 35%), the scan shift simulation of the routed netlist on all
+13 chains, the four-state power-up, idle power (section 12 of the
+integration notes) and the Liberty models' port arcs against the block
+shares at SS, TT and FF.
 
 ## Closed and open
 
@@ -66,20 +64,17 @@ self-checking bench, coverage and mutants at their bars, the delayed
 crossings, the SYMBOLS wrap and the sequencer guard (runs/verification.rst),
 scan insertion with a buffer at every scan port, the outline fixed at the
 freeze figures with the spare gates, the clock tree with every SRAM clocked
-ahead of the registers and the clock-pin slew under its limit, routing on
-M2 to M7 without a router or deck violation, the ECO stage's cause of the
-broken deck (extraction inside the ECO session, runs/flow_closure.rst),
-the hand-off views and their checks, and CI under its time aim.
+ahead of the registers, routing on M2 to M7, the ECO stage (two rounds, no
+router or deck violation), sign-off with no pending row, the hand-off views
+and their checks, and CI under its time aim.
 
-Open: setup at SS (-1.4 ps), hold at SS, TT and FF, and port skew at SS and
-TT, each in signoff/pending with its figure and cause; and release 1.0,
-which needs a SIGNOFF PASS. The ECO stage (`make eco`) no longer breaks the
-deck, and its edits brought its own timer to setup +5.7 ps, hold +5.1 ps
-and no register off the window on this block, but its incremental route
-stopped three times with DRT-1231 on a scan pin, so the final stage does
-not take it (runs/flow_closure.rst, section 9). The hand-off views of the
-router's block are built and checked by `make views`; their per-corner
-figures are in doc/integration.rst, section 12.
+Open: nothing is pending at sign-off. Hold at FF has 0.7 ps of margin in
+the block, and hold inside a top can read 4 to 6 ps worse than in the block
+alone (`signoff help closing`), so the top must time the block flat with
+its netlist and SPEF (doc/integration.rst, section 11). Power and IR
+drop at SS and FF rest on the project's own check, since sign-off measures
+them at TT only, and the SRAM's power is its typical model's at every
+corner.
 
 ## Layout of the repository
 
@@ -99,16 +94,18 @@ figures are in doc/integration.rst, section 12.
 
 The project needs the installed OpenROAD with OpenROAD-flow-scripts
 ($FLOW_HOME, platform asap7), Yosys with read_slang, Verilator, Icarus
-Verilog, KLayout, Python 3, GNU make, and the machine's `signoff` command,
-which is the project's sign-off.
+Verilog, KLayout, Python 3 with its Tk module (tkinter, for the Liberty arc
+check), GNU make, and the machine's `signoff` command, which is the
+project's sign-off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it at four threads; 8 min 45 s on the closing commit, runs/ci_time.rst): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block and routes the changed nets, and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
-| `make views` | hand-off views in build/views: GDS, LEF, netlist with and without physical cells, SPEF and Liberty at SS, TT and FF, and a stand-alone SDC per mode and corner, each read back; `make views-bad` shows each view check failing on a wrong view |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block in two rounds (edits with every wire redrawn, then Vt swaps alone), and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
+| `make views` | hand-off views in build/views: GDS, LEF, netlist with and without physical cells, SPEF and Liberty at SS, TT and FF, and a stand-alone SDC per mode and corner, each read back; `make views-bad` shows each view check failing on a wrong view; `make views-arcs` reads the models' port arcs against the block shares, `make views-arcs-bad` fails on a hand-written model |
+| `make checks` | the project's own checks on the final netlist and database, each with its bad companion |
 | `make bench-long` | bench runs outside CI: crossings with a late-resolving synchroniser model, the SYMBOLS wrap past 65,536, the sequencer guard monitor, each with its bad companion (runs/verification.rst) |
 | `make signoff` | every result from a clean checkout to GDS, the full sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `python3 model/gen_vectors.py` | regenerates tests/cases from the model |
