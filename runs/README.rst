@@ -47,6 +47,7 @@ No  Run                                   Stage reached   WNS     TNS       Hold
 34  Commit 4451242, seventh sign-off      sign-off        -0.5    -1.0      +0.7   \-        0       9,364  signoff.rst
 35  Commit d4da04d, eighth sign-off       sign-off        +8.6    0         +0.7   \-        0       9,364  signoff.rst
 36  Commit 737dddb, ninth sign-off        sign-off        +8.6    0         +0.7   \-        0       9,364  signoff.rst
+37  Commit 737dddb, release run           sign-off        +8.6    0         +0.7   \-        0       9,364  release.rst
 ==  ====================================  ==============  ======  ========  =====  ========  ======  =====  ==================
 
 Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's
@@ -64,4 +65,5 @@ and 30 judged the same routed block.
 
 Rows 31 and 33 give the ECO's own timer after its edits and, as DRC, the
 router's markers after its last pass. Row 35 failed LVS on two open nets
-and was stopped; row 36 signed the block off.
+and was stopped; row 36 signed the block off, and row 37 is the release
+run from an empty build folder, with the same figures.

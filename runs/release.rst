@@ -1,0 +1,84 @@
+Release 1.0 of the crsic block
+==============================
+
+Release 1.0 is commit 737dddb. It was built and judged from a clean
+checkout of that commit with an empty build folder on this machine, on
+twelve threads, by one `make signoff` (started 2026-12-23 08:47 UTC), which
+ran every stage from synthesis to the hand-off views, the sign-off command
+and the project checks, and then by `signoff run signoff/crsic.toml
+--release` on the same checkout and build.
+
+1. Verdicts
+-----------
+
+The verdicts of the two runs are listed below.
+
+================================  ==========================================================
+Run                               Verdict
+================================  ==========================================================
+`make signoff`, sign-off command  SIGNOFF PASS crsic: 28 passed; not applicable: lock, frozen,
+                                  antenna, rebuilt, levels, faults
+`make signoff`, project checks    all pass: gating 98.7%, SLVT 13.6%, scan shift, four-state
+                                  power-up, idle power 8.03%, Liberty arcs, each bad companion
+                                  failing as it should (make exit status 0, ended 11:13 UTC)
+`signoff run --release`           SIGNOFF PASS crsic: 28 passed; not applicable: lock, frozen,
+                                  antenna, rebuilt, levels, faults (11:44 to 12:00 UTC)
+================================  ==========================================================
+
+Lock is not applicable in a checkout that has no locked limits beside it,
+as in CI; the locked copies in signoff/ were compared in the main checkout
+by sign-off run 9, which passed it. Record compared the run's figures with
+the runs/signoff.csv of commit 737dddb, which still held run 5's figures,
+and passed. Every figure of the release run equals those of sign-off run 9
+(runs/signoff.rst, section 9), which judged the same commit's block built
+partly by hand, so the flow repeats exactly at twelve threads.
+
+2. Figures
+----------
+
+The main figures of the release run are listed below. The per-corner tables
+are in the integration notes, section 12.
+
+=========================================  ==================================
+Figure                                     Release run
+=========================================  ==================================
+Setup WNS, SS / TT / FF                    +8.6 / +105.7 / +153.2 ps
+Hold WNS, SS / TT / FF                     +6.9 / +6.1 / +0.7 ps
+Port-register skew, SS                     42.0 ps (at most 47.05)
+Register clock-pin slew, TT                35.7 ps (at most 60)
+Cells after synthesis, placed              53,879, 64,212
+Standard-cell area                         9,363.9 um2
+Power at full load, TT                     47.60 mW (27.83 mW SRAM model)
+Static IR drop, VDD / VSS                  1.32% / 0.53%
+DRC, LVS                                   0 violations, 7 of 7
+Latency, throughput                        1,898 cycles, 1,896 cycles a symbol
+=========================================  ==================================
+
+3. Deliverables
+---------------
+
+Each hand-off view is written by `make views` into build/views from the
+final database that sign-off judged, and build/views/manifest.txt names the
+database and commit that it came from.
+
+==========================  ===============================  =========================
+View                        File                             Script
+==========================  ===============================  =========================
+Layout                      crsic.gds                        the flow's final stage
+Abstract                    crsic.lef                        flow/views/lef.tcl
+Netlist                     crsic.v, crsic_physical.v        flow/views/netlist.tcl
+Parasitics, SS / TT / FF    crsic_SS.spef and so on          flow/views/spef.tcl
+Timing models               crsic_SS.lib, crsic_TT.lib,      flow/views/liberty.tcl
+                            crsic_FF.lib
+Constraints                 crsic_func_SS.sdc and so on,     flow/views/sdc.tcl
+                            one per mode and corner
+Integration notes           doc/integration.rst              \-
+==========================  ===============================  =========================
+
+4. What stays open
+------------------
+
+Nothing is pending at sign-off. Hold at FF has 0.7 ps of margin inside the
+block, so the top must time it flat with its netlist and SPEF. Power and
+IR drop at SS and FF rest on the project's own check, and the SRAM has
+only a typical model.

@@ -21,10 +21,12 @@ two rounds (runs/signoff.rst, section 9; runs/flow_closure.rst, section 10).
 The RTL is frozen at commit f9702b0 (runs/rtl_freeze.rst). Synthesis to
 the route stage ran from an empty build folder in the closure run; the ECO
 and the later stages ran from commit 737dddb's scripts, the ECO's second
-round by its own command with the stage's stamp set by hand. Release 1.0
-is not recorded yet: it needs `make signoff` and `signoff run --release`
-from an empty build folder on the released commit. Figures that rest on the
-typical-only SRAM model are estimates.
+round by its own command with the stage's stamp set by hand. Release 1.0 is
+commit 737dddb: `make signoff` from a clean checkout with an empty build
+folder gave SIGNOFF PASS with the same figures and passing project checks,
+and `signoff run --release` on the same build is recorded beside it in
+runs/release.rst. Figures that rest on the typical-only SRAM model are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
