@@ -50,3 +50,12 @@ build folder, passed in 8 minutes 45 seconds (wall clock), with the
 project's checks of sign-off run 5 running beside it. The bench items
 passed (design 14 of 14, bench 15 of 15, coverage, mutants), the floorplan
 check passed with no failure, and its bad input failed on eight items.
+
+
+4. Run on the release records
+-----------------------------
+
+.ci/run on a fresh clone of commit 1373c05 (release 1.0 and its records),
+with an empty HOME and build folder, passed in 8 minutes 25 seconds (wall
+clock) on an otherwise idle machine. Its early sign-off ended in SIGNOFF
+PARTIAL with every check that it ran passing, as intended for CI.

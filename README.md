@@ -48,7 +48,7 @@ estimates.
 | Router and deck violations | none | 0 and 0 | sign-off run 9 |
 | LVS | every item | 7 of 7 | sign-off run 9 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 9 |
-| CI time | about 20 minutes | 11.7 minutes at four threads | runs/ci_time.rst |
+| CI time | about 20 minutes | 8 min 25 s for .ci/run on commit 1373c05 (11.7 minutes for its parts under load) | runs/ci_time.rst |
 
 The project's own checks ran on the final netlist and database of the same
 block (`make checks`, each with its bad companion failing as it should) and
@@ -104,7 +104,7 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it at four threads; 8 min 45 s on the closing commit, runs/ci_time.rst): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
+| `make ci` | the test command (`.ci/run` calls it at four threads; 8 min 25 s on commit 1373c05, runs/ci_time.rst): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block in two rounds (edits with every wire redrawn, then Vt swaps alone), and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist with and without physical cells, SPEF and Liberty at SS, TT and FF, and a stand-alone SDC per mode and corner, each read back; `make views-bad` shows each view check failing on a wrong view; `make views-arcs` reads the models' port arcs against the block shares, `make views-arcs-bad` fails on a hand-written model |
 | `make checks` | the project's own checks on the final netlist and database, each with its bad companion |
