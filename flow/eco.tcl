@@ -17,6 +17,10 @@ set hold_margin_ps  6.0
 set setup_margin_ps 6.0
 set vt_margin_ps    3.0
 set cluster_um     20.0
+# A top that times the block flat read hold inside a block 4 to 6 ps worse
+# than the block alone, so the last round leaves 8 ps at the fast corner.
+set hold_target_ps  8.0
+set hold_setup_ps  10.0
 
 # -----------------------------------------------------------------------------
 # Design
@@ -224,6 +228,97 @@ proc faster_clock {iterms} {
     }
   }
   return [dict size $swapped]
+}
+
+# A cell on a short path is swapped to the next slower flavour (SLVT to
+# LVT, LVT to RVT) while setup through it keeps hold_setup_ps. The swap
+# keeps footprint and wires, and the launching register counts as a cell of
+# its path. A swap is undone when it leaves setup short, hold at its
+# endpoint no better, or the worst hold more than 0.5 ps worse. A register's
+# scan-enable pin is checked too, since its setup time grows with the swap.
+proc slower_flavour {master} {
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} { return ${stem}L }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} { return ${stem}R }
+  return ""
+}
+
+proc setup_through {inst} {
+  set slack 1e9
+  set cell [sta::find_instance [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] && (![$iterm isInputSignal] || [$iterm isClocked])} continue
+    set pin [$cell find_pin [[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  return $slack
+}
+
+proc slower_data {target_ps setup_ps} {
+  set swapped 0
+  set tried [dict create]
+  for {set pass 1} {$pass <= 6} {incr pass} {
+
+    # A swap updates the timing graph and leaves the path objects stale, so
+    # the endpoints and their cells are listed by name first.
+    set plan {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                   -slack_max $target_ps] {
+      set start [get_full_name [get_property $end startpoint]]
+      set data 0
+      set cells {}
+      set pins [[$end path] pins]
+      if {[get_full_name [lindex $pins 0]] eq [get_full_name [$end pin]]} {
+        set pins [lreverse $pins]
+      }
+      foreach pin $pins {
+        if {!$data} {
+          if {[get_full_name $pin] ne $start} continue
+          set data 1
+        }
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+        lappend cells [[[sta::sta_to_db_pin $pin] getInst] getName]
+      }
+      lappend plan [list [get_full_name [$end pin]] $cells]
+    }
+    if {[llength $plan] == 0} break
+
+    set done 0
+    foreach item $plan {
+      lassign $item endpoint cells
+      foreach name $cells {
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        set slower [slower_flavour $master]
+        if {$slower eq ""} continue
+        set hold_before [get_property [sta::find_pin $endpoint] slack_min]
+        set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set worst_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+        set hold_after [get_property [sta::find_pin $endpoint] slack_min]
+        set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set worst_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {[setup_through $inst] < $setup_ps || $setup_after < min($setup_before, $setup_ps) \
+              || $hold_after <= $hold_before || $worst_after < $worst_before - 0.5} {
+          puts [format "eco: %s stays %s, setup through %.1f, worst setup %.1f, hold at %s %+.1f to %+.1f ps, worst %+.1f to %+.1f" \
+                  $name $master [setup_through $inst] $setup_after $endpoint $hold_before $hold_after $worst_before $worst_after]
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          continue
+        }
+        incr swapped
+        incr done
+        puts [format "eco: %s to %s, hold at %s %+.1f to %+.1f ps, worst %+.1f ps" $name $slower $endpoint \
+                $hold_before $hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+        if {$hold_after >= $target_ps} break
+      }
+    }
+    puts [format "eco: hold pass %d, %d endpoints under %.1f ps, %d cells slowed, worst hold %+.1f ps" \
+            $pass [llength $plan] $target_ps $done [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {$done == 0} break
+  }
+  return $swapped
 }
 
 # -----------------------------------------------------------------------------
@@ -506,6 +601,8 @@ if {$::env(ECO_ROUND) eq "report"} {
   # reads. repair_timing removes the wires of every net on a cell that it
   # swaps, which left two nets open, so this session only lists the swaps,
   # and eco_swap.tcl makes them on the routed database with odb alone.
+  # Hold at the fast corner is then raised to hold_target_ps by swaps to
+  # slower flavours, mostly of launching registers on scan hops.
   # The global router's callbacks crash on a swap (signal 11 in addDirtyNet)
   # unless its incremental mode is open, though nothing is routed again.
   figures routed
@@ -515,6 +612,7 @@ if {$::env(ECO_ROUND) eq "report"} {
   if {[catch {repair_timing -setup -setup_margin $vt_margin_ps -sequence vt_swap -verbose} message]} {
     puts "eco: setup repair stopped: $message"
   }
+  puts "eco: [slower_data $hold_target_ps $hold_setup_ps] cells slowed for hold"
   figures edited
   foreach corner {slow fast} {
     report_checks -corner $corner -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
