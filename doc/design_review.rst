@@ -207,7 +207,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - ``make bench-guard``, ``make bench-guard-bad``
 
 
-Every bench run named in the table passed in sign-off run 9 (bench, 15 of
+Every bench run named in the table passed in sign-off run 10 (bench, 15 of
 15 items, with gatesim, crossings and mutants passing), and ``make
 check-xcheck`` passed on the same block. The runs outside CI (``make
 bench-long``: ``bench-jitter``, ``bench-symbols``, ``bench-guard`` and their
@@ -276,5 +276,14 @@ The design has changed in the ways listed below since the review.
        sections 6 to 8, and the closure record, section 10)
      - Moving registers between clock nets and sizing cells up changed
        wires that the ECO's timer could not see, and both were dropped.
+   * - The ECO's second round also swaps the registers and cells of hold
+       paths under 8 ps at FF to a slower Vt flavour, where setup allows.
+     - A top that times a block flat reads hold inside it 4 to 6 ps worse
+       than the block alone (`signoff help closing`), and the block had
+       0.7 ps at FF (closure record, section 11).
+     - Hold at FF rose from +0.7 to +6.9 ps by 70 swaps of registers to
+       RVT, with setup unchanged (sign-off run 10). Two scan hops stay under
+       8 ps, since their launching registers' scan enable is on the worst
+       setup path.
 
 No review of these changes is recorded.

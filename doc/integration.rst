@@ -165,7 +165,7 @@ Clock to output, late     at most S + L, at SS                      709.3 ps (m_
 Clock to output, early    at least L + 8 ps, at FF                  322.6 ps (m_est_tdata[43])
 ========================  ========================================  ==============================
 
-The worst figures are read from the models of sign-off run 9's block by
+The worst figures are read from the models of sign-off run 10's block by
 ``make views-arcs`` (flow/views/liberty_arcs.py), which takes S from the
 ``func`` SDC and L from the views. Every limit holds at SS, TT and FF, with
 at least 20.0 ps of margin (hold at an input, FF).
@@ -316,9 +316,14 @@ The views carry the following limits.
 * The models hold only the late clock-to-output. A top that reads hold from
   them takes the smaller of the rise and fall figures of those tables, which
   is optimistic: at FF, ``m_est_tdata[43]`` has 64.2 ps of margin in the model
-  against 41.4 ps of hold slack on the netlist under the block's SDC (sign-off
-  run 9). The netlist with its SPEF and SDC is the reference for
+  against 41.3 ps of hold slack on the netlist under the block's SDC (sign-off
+  run 10). The netlist with its SPEF and SDC is the reference for
   hold at the block's outputs.
+* Hold inside the block has at least 6.9 ps of slack at FF (sign-off run
+  10). A top that times a block flat can read hold inside it 4 to 6 ps
+  worse than the block alone, through the clock slew and the parasitics at
+  its pins. The margin covers that, and the top should still time the block
+  flat with its netlist and SPEF.
 * Setup and hold at the inputs are single values for an ideal edge at the
   pin, and do not follow the slew that the top delivers.
 * The kit's clock-gate models carry a ``when`` condition on the clock arc, so
@@ -331,20 +336,20 @@ The views carry the following limits.
 12 Figures per corner
 =====================
 
-The figures below come from sign-off run 9 (``signoff run --record`` after
-``make final views`` on commit 737dddb), which signed the block off, and
+The figures below come from sign-off run 10 (``make signoff
+SIGNOFF_FLAGS=--record`` on commit 06132d0), which signed the block off, and
 from the hand-off views of the same block. The timing figures of each mode
 and corner are listed below.
 
 =====  ======  ===============  ===============  ===============  ===============  ==================
 Mode   Corner  Setup WNS        Setup TNS        Hold WNS         Hold TNS         Port-register skew
 =====  ======  ===============  ===============  ===============  ===============  ==================
-func   SS      +8.6 ps          0.0 ps           +6.9 ps          0.0 ps           42.0 ps
-func   TT      +105.7 ps        0.0 ps           +6.1 ps          0.0 ps           29.4 ps
-func   FF      +153.2 ps        0.0 ps           +0.7 ps          0.0 ps           29.0 ps
-shift  SS      +787.2 ps        0.0 ps           +6.9 ps          0.0 ps           37.8 ps
-shift  TT      +839.7 ps        0.0 ps           +6.1 ps          0.0 ps           29.4 ps
-shift  FF      +867.7 ps        0.0 ps           +0.7 ps          0.0 ps           26.1 ps
+func   SS      +8.6 ps          0.0 ps           +9.7 ps          0.0 ps           42.0 ps
+func   TT      +105.6 ps        0.0 ps           +9.5 ps          0.0 ps           29.4 ps
+func   FF      +153.4 ps        0.0 ps           +6.9 ps          0.0 ps           29.0 ps
+shift  SS      +787.2 ps        0.0 ps           +9.7 ps          0.0 ps           37.8 ps
+shift  TT      +839.7 ps        0.0 ps           +9.5 ps          0.0 ps           29.4 ps
+shift  FF      +867.7 ps        0.0 ps           +6.9 ps          0.0 ps           26.1 ps
 =====  ======  ===============  ===============  ===============  ===============  ==================
 
 The port-register skew limit is 47.05 ps in ``func`` and 500 ps in
@@ -374,9 +379,9 @@ typical model at each corner, so its macro share (14.27 mW at full load,
 Corner  Full load,       Full load,       Standard cells,  Standard cells,  Idle share
         sign-off         project check    full load        idle
 ======  ===============  ===============  ===============  ===============  ===============
-SS      not measured     34.80 mW         20.53 mW         2.86 mW          13.9%
+SS      not measured     34.79 mW         20.53 mW         2.86 mW          13.9%
 TT      47.60 mW         38.17 mW         23.91 mW         1.92 mW          8.0%
-FF      not measured     45.60 mW         31.33 mW         2.43 mW          7.7%
+FF      not measured     45.59 mW         31.33 mW         2.43 mW          7.7%
 ======  ===============  ===============  ===============  ===============  ===============
 
 The specification's idle limit of 12% applies at TT, where the check passes.

@@ -48,6 +48,8 @@ No  Run                                   Stage reached   WNS     TNS       Hold
 35  Commit d4da04d, eighth sign-off       sign-off        +8.6    0         +0.7   \-        0       9,364  signoff.rst
 36  Commit 737dddb, ninth sign-off        sign-off        +8.6    0         +0.7   \-        0       9,364  signoff.rst
 37  Commit 737dddb, release run           sign-off        +8.6    0         +0.7   \-        0       9,364  release.rst
+38  Commit 06132d0, ECO, hold by Vt       ECO swaps       +8.6    \-        +6.9   \-        \-      \-     flow_closure.rst
+39  Commit 06132d0, tenth sign-off        sign-off        +8.6    0         +6.9   \-        0       9,364  signoff.rst
 ==  ====================================  ==============  ======  ========  =====  ========  ======  =====  ==================
 
 Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's
@@ -66,4 +68,6 @@ and 30 judged the same routed block.
 Rows 31 and 33 give the ECO's own timer after its edits and, as DRC, the
 router's markers after its last pass. Row 35 failed LVS on two open nets
 and was stopped; row 36 signed the block off, and row 37 is the release
-run from an empty build folder, with the same figures.
+run from an empty build folder, with the same figures. Row 38 is the ECO's
+second round with its hold step, read by its own timer on the main build's
+first-round database, and row 39 signed that block off.

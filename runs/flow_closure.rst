@@ -278,3 +278,59 @@ edited while that make ran; the round's code is the same in commit d4da04d.
 The second round was run on that database by its own command outside make,
 and the ECO stamp was then set by hand (`make -s` of the stage's hash, then
 touch). The release run built every stage by make from an empty folder.
+
+
+11. Hold margin at FF
+---------------------
+
+The signed-off block (sign-off run 9) had 0.7 ps of hold slack at FF, on
+the scan hop from ``u_sequencer.est_edge[0][46]`` to
+``u_sequencer.issue_tag[4]``, and 18 endpoints under 6 ps. A top that times
+a block flat has read hold inside it 4 to 6 ps worse than the block alone
+(`signoff help closing`), so that margin would not survive integration. The
+short paths were scan hops (QN straight to SI) and the SRAM write data, whose
+only cell is the launching register, and their launching registers were LVT.
+
+From commit 06132d0 the ECO's Vt round ends with a hold step. Each endpoint
+under 8 ps gets the cells of its data path, launching register included,
+swapped to the next slower flavour, one cell at a time, as long as setup
+through the cell keeps 10 ps, the endpoint's hold improves and the worst
+hold loses no more than 0.5 ps. The swaps go into the round's list and are
+made by flow/eco_swap.tcl, so no wire changes. On the routed ECO block with
+its own extraction, the round read::
+
+    eco: u_sequencer.est_edge\[0\]\[46\]$_DFF_P_ to SDFHx1_ASAP7_75t_R, hold at u_sequencer.issue_tag[4]$_DFF_P_/SI +0.7 to +10.9 ps, worst +1.9 ps
+    eco: g_lane\[2\].u_lane.estimate\[0\]\[14\]$_DFF_P_ stays SDFHx1_ASAP7_75t_L, setup through -17.4, ...
+    eco: hold pass 1, 81 endpoints under 8.0 ps, 69 cells slowed, worst hold +6.9 ps
+    eco: hold pass 3, 2 endpoints under 8.0 ps, 0 cells slowed, worst hold +6.9 ps
+    eco edited   setup +8.6 ps  hold +6.9 ps  clock slew 42.2 ps (0 pins over 60)  ... (0 over 47.05)
+    eco_swap: 71 swaps, 64172 nets with wires before and 64172 after
+
+All 70 hold swaps are registers, LVT to RVT. Two endpoints stay under 8 ps
+(6.9 and 7.1 ps at FF): their launching registers in lane 2 have their scan
+enable on the worst setup path, and the RVT register's longer setup time on
+SE took that path to -17.4 ps. The first form of the step also swapped
+clock buffers, because a path's pins begin with its clock network, and took
+the worst hold to -50.7 ps. It was stopped, and the step now starts at the
+path's startpoint and refuses a swap that makes the worst hold worse.
+
+The figures below are from the committed step on the main build's ECO
+database, read by the round's timer and by an own timing session of one
+corner each with sign-off's extraction of the run 9 block (a Vt swap moves
+no wire).
+
+==========================  ==================  ==================
+Figure                      Before (run 9)      After the step
+==========================  ==================  ==================
+Hold WNS, FF                +0.70 ps            +6.86 ps
+Hold WNS, TT                +6.1 ps             +9.52 ps
+Hold WNS, SS                +6.9 ps             +9.65 ps
+Hold endpoints under 8 ps,  80                  2
+FF
+Setup WNS, SS / TT / FF     +8.62 / +105.59 /   +8.62 / +105.59 /
+                            +153.25 ps          +153.42 ps
+==========================  ==================  ==================
+
+The block was then signed off on the main build (runs/signoff.rst,
+section 10) and built again from an empty build folder for release 1.1
+(runs/release.rst).

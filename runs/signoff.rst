@@ -251,3 +251,43 @@ DRC, LVS                    0, 7 of 7       0, 7 of 7
 
 The project checks ran on the same block by `make checks`; their figures
 are in the README and in the integration notes, section 12.
+
+
+10. Run with hold margin at FF
+------------------------------
+
+The tenth run (`make signoff SIGNOFF_FLAGS=--record` on commit 06132d0, main
+build) judged the block whose ECO second round also slowed the registers of
+short paths (runs/flow_closure.rst, section 11). The round ran by its own
+command on the main build's first-round database, and the ECO stage's stamp
+was then set by hand. The later stages ran by make, with only documents
+edited in the working copy, so the views' manifest names the commit as
+``v1.0-4-g06132d02a448-dirty``::
+
+    eco_swap: 71 swaps, 64172 nets with wires before and 64172 after
+    SIGNOFF PASS crsic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It renewed runs/signoff.csv, and runs/signoff_paths.txt is generated from
+it. Against run 9:
+
+==========================  ==============  ==============
+Figure                      Run 9           Run 10
+==========================  ==============  ==============
+Setup WNS, SS / TT / FF     +8.6 / +105.7   +8.6 / +105.6
+                            / +153.2 ps     / +153.4 ps
+Hold WNS, SS / TT / FF      +6.9 / +6.1 /   +9.7 / +9.5 /
+                            +0.7 ps         +6.9 ps
+Port skew, SS / TT / FF     42.0 / 29.4 /   42.0 / 29.4 /
+                            29.0 ps         29.0 ps
+Clock-pin slew, TT          35.7 ps         35.7 ps
+Power, TT                   47.60 mW        47.60 mW
+IR drop, VDD / VSS          1.32 / 0.53%    1.32 / 0.53%
+DRC, LVS                    0, 7 of 7       0, 7 of 7
+==========================  ==============  ==============
+
+The worst hold path at FF is now the scan hop from
+``g_lane[2].u_lane.estimate[0][14]`` to ``u_cancel.prev_in[81]`` (+6.9 ps),
+one of the two whose launching register could not be slowed. The project
+checks of the same make all passed with the figures of run 9 (gating 98.7%,
+SLVT 13.6%, scan shift, four-state power-up, idle power 8.03% at TT, Liberty
+arcs with at least 20.0 ps of margin).

@@ -13,41 +13,38 @@ registers doc/interface.rst, and the integration notes doc/integration.rst.
 
 ## Status
 
-The block is **signed off**: sign-off run 9 (`signoff run signoff/crsic.toml
---record` after `make final views` on commit 737dddb) ended in SIGNOFF PASS
-with 28 checks passed, none failed and no row in signoff/pending. It judged
-the closure run's block on the outline fixed at RTL freeze after the ECO's
-two rounds (runs/signoff.rst, section 9; runs/flow_closure.rst, section 10).
-The RTL is frozen at commit f9702b0 (runs/rtl_freeze.rst). Synthesis to
-the route stage ran from an empty build folder in the closure run; the ECO
-and the later stages ran from commit 737dddb's scripts, the ECO's second
-round by its own command with the stage's stamp set by hand. Release 1.0 is
-commit 737dddb: `make signoff` from a clean checkout with an empty build
-folder gave SIGNOFF PASS with the same figures and passing project checks,
-and `signoff run --release` on the same build is recorded beside it in
-runs/release.rst. Figures that rest on the typical-only SRAM model are
+The block is **signed off**: sign-off run 10 (`make signoff
+SIGNOFF_FLAGS=--record` on commit 06132d0) ended in SIGNOFF PASS with 28
+checks passed, none failed and no row in signoff/pending. It judged the
+closure run's block on the outline fixed at RTL freeze after the ECO's two
+rounds, the second of which now also leaves hold margin at FF
+(runs/signoff.rst, section 10; runs/flow_closure.rst, section 11). The RTL
+is frozen at commit f9702b0 (runs/rtl_freeze.rst). On the main build the
+ECO's second round ran by its own command and the stage's stamp was set by
+hand. Release 1.0 is commit 737dddb, built from an empty build folder and
+signed off with the figures of run 9 (runs/release.rst). Figures that rest on the typical-only SRAM model are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +8.6 ps (func), +105.7 ps at TT, +153.2 ps at FF | sign-off run 9 |
-| Hold at every corner | slack >= 0 | +6.9 ps at SS, +6.1 ps at TT, +0.7 ps at FF | sign-off run 9 |
-| Port registers within 5% of the period of the mean clock arrival | 47.05 ps | 42.0 ps at SS, 29.4 ps at TT, 29.0 ps at FF (9,469 registers) | sign-off run 9 |
-| Register clock-pin slew at TT | at most 60 ps | 35.7 ps | sign-off run 9 |
-| Buffer at every switching port | every port | every port, the 26 scan ports included | sign-off run 9 |
+| Compute clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +8.6 ps (func), +105.6 ps at TT, +153.4 ps at FF | sign-off run 10 |
+| Hold at every corner | slack >= 0 | +9.7 ps at SS, +9.5 ps at TT, +6.9 ps at FF | sign-off run 10 |
+| Port registers within 5% of the period of the mean clock arrival | 47.05 ps | 42.0 ps at SS, 29.4 ps at TT, 29.0 ps at FF (9,469 registers) | sign-off run 10 |
+| Register clock-pin slew at TT | at most 60 ps | 35.7 ps | sign-off run 10 |
+| Buffer at every switching port | every port | every port, the 26 scan ports included | sign-off run 10 |
 | SRAMs clocked ahead of the register mean | about 50 ps | 44.9 to 55.0 ps at SS, 38.1 to 46.9 ps at FF (placement parasitics) | closure run, tree stage |
-| Latency, isolated four-pass symbol | at most 2,100 cycles | 1,898 cycles | sign-off run 9, bench |
-| Back-to-back symbols at four passes | (engine-bound) | 1,896 cycles a symbol | sign-off run 9, bench |
-| Placed cells | about 50,000 (corrected planned size 53,900 synthesised, 63,300 placed) | 53,879 after synthesis, 64,212 placed | sign-off run 9 |
-| Outline | fixed at RTL freeze: die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | sign-off run 9 |
-| Utilisation | 54% | 9,363.9 um2 of standard cells and 11,235.8 um2 of macros, 54.2% of the core | sign-off run 9 |
+| Latency, isolated four-pass symbol | at most 2,100 cycles | 1,898 cycles | sign-off run 10, bench |
+| Back-to-back symbols at four passes | (engine-bound) | 1,896 cycles a symbol | sign-off run 10, bench |
+| Placed cells | about 50,000 (corrected planned size 53,900 synthesised, 63,300 placed) | 53,879 after synthesis, 64,212 placed | sign-off run 10 |
+| Outline | fixed at RTL freeze: die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | sign-off run 10 |
+| Utilisation | 54% | 9,363.9 um2 of standard cells and 11,235.8 um2 of macros, 54.2% of the core | sign-off run 10 |
 | Spare gates | about 0.5% of the cells | 336 gates in 56 groups, 0.53% | closure run |
-| Static IR drop | within 2% per rail | 1.32% VDD, 0.53% VSS | sign-off run 9 |
-| Power at full load, TT | (reported) | 47.60 mW (27.83 mW of it the SRAM model, an estimate) | sign-off run 9 |
-| Signal layers | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | sign-off run 9 |
-| Router and deck violations | none | 0 and 0 | sign-off run 9 |
-| LVS | every item | 7 of 7 | sign-off run 9 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 9 |
+| Static IR drop | within 2% per rail | 1.32% VDD, 0.53% VSS | sign-off run 10 |
+| Power at full load, TT | (reported) | 47.60 mW (27.83 mW of it the SRAM model, an estimate) | sign-off run 10 |
+| Signal layers | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | sign-off run 10 |
+| Router and deck violations | none | 0 and 0 | sign-off run 10 |
+| LVS | every item | 7 of 7 | sign-off run 10 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 10 |
 | CI time | about 20 minutes | 8 min 25 s for .ci/run on commit 1373c05 (11.7 minutes for its parts under load) | runs/ci_time.rst |
 
 The project's own checks ran on the final netlist and database of the same
@@ -70,10 +67,12 @@ ahead of the registers, routing on M2 to M7, the ECO stage (two rounds, no
 router or deck violation), sign-off with no pending row, the hand-off views
 and their checks, and CI under its time aim.
 
-Open: nothing is pending at sign-off. Hold at FF has 0.7 ps of margin in
-the block, and hold inside a top can read 4 to 6 ps worse than in the block
-alone (`signoff help closing`), so the top must time the block flat with
-its netlist and SPEF (doc/integration.rst, section 11). Power and IR
+Open: nothing is pending at sign-off. Hold at FF has 6.9 ps of margin in
+the block, above the 4 to 6 ps by which hold inside a top can read worse
+than in the block alone (`signoff help closing`); the top should still time
+the block flat with its netlist and SPEF (doc/integration.rst, section 11).
+Two scan hops stay under the 8 ps that the ECO aims at, because their
+launching registers' scan enable lies on the worst setup path. Power and IR
 drop at SS and FF rest on the project's own check, since sign-off measures
 them at TT only, and the SRAM's power is its typical model's at every
 corner.
@@ -105,7 +104,7 @@ project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it at four threads; 8 min 25 s on commit 1373c05, runs/ci_time.rst): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block in two rounds (edits with every wire redrawn, then Vt swaps alone), and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block in two rounds (edits with every wire redrawn, then Vt swaps alone for setup and for hold at FF), and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist with and without physical cells, SPEF and Liberty at SS, TT and FF, and a stand-alone SDC per mode and corner, each read back; `make views-bad` shows each view check failing on a wrong view; `make views-arcs` reads the models' port arcs against the block shares, `make views-arcs-bad` fails on a hand-written model |
 | `make checks` | the project's own checks on the final netlist and database, each with its bad companion |
 | `make bench-long` | bench runs outside CI: crossings with a late-resolving synchroniser model, the SYMBOLS wrap past 65,536, the sequencer guard monitor, each with its bad companion (runs/verification.rst) |
