@@ -59,3 +59,13 @@ check passed with no failure, and its bad input failed on eight items.
 with an empty HOME and build folder, passed in 8 minutes 25 seconds (wall
 clock) on an otherwise idle machine. Its early sign-off ended in SIGNOFF
 PARTIAL with every check that it ran passing, as intended for CI.
+
+
+5. Run beside a release build
+-----------------------------
+
+.ci/run on a fresh clone of commit fec045a, with an empty HOME and build
+folder, passed in 13 minutes 42 seconds (wall clock) while the release
+build of commit 06132d0 ran the ECO's detailed route on twelve threads
+beside it. Its early sign-off ended in SIGNOFF PARTIAL with every check
+that it ran passing.
