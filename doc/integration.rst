@@ -380,15 +380,19 @@ Corner  Full load,       Full load,       Standard cells,  Standard cells,  Idle
         sign-off         project check    full load        idle
 ======  ===============  ===============  ===============  ===============  ===============
 SS      not measured     34.79 mW         20.53 mW         2.86 mW          13.9%
-TT      47.60 mW         38.17 mW         23.91 mW         1.92 mW          8.0%
+TT      47.60 mW         38.17 mW         23.90 mW         1.92 mW          8.0%
 FF      not measured     45.59 mW         31.33 mW         2.43 mW          7.7%
 ======  ===============  ===============  ===============  ===============  ===============
 
 The specification's idle limit of 12% applies at TT, where the check passes.
 The kit's SS library is characterised at 100 C, so leakage alone gives the
-SS idle share. The two TT totals differ in their activity (27.83 mW of the
-sign-off figure is the SRAM model), and the difference was not traced
-further. The static IR drop of each rail with its share of the chip's 2% is
+SS idle share. Of the two TT totals, sign-off's holds 16.0 mW that the
+check leaves out, the 2.0 mW that sign-off adds to each SRAM (section 7).
+On the Liberty models alone sign-off gives 11.83 mW for the SRAMs and
+19.77 mW for the standard cells (its instance report, sign-off run 10),
+2.44 and 4.13 mW below the check. Sign-off averages over the whole
+workload run and the check over its full-load window only, which likely
+accounts for the rest, but that part was not measured. The static IR drop of each rail with its share of the chip's 2% is
 listed below. Sign-off measures it at TT only.
 
 ======  ===============  ===============  ===============  ===============
