@@ -50,6 +50,7 @@ No  Run                                   Stage reached   WNS     TNS       Hold
 37  Commit 737dddb, release run           sign-off        +8.6    0         +0.7   \-        0       9,364  release.rst
 38  Commit 06132d0, ECO, hold by Vt       ECO swaps       +8.6    \-        +6.9   \-        \-      \-     flow_closure.rst
 39  Commit 06132d0, tenth sign-off        sign-off        +8.6    0         +6.9   \-        0       9,364  signoff.rst
+40  Commit 06132d0, release run           sign-off        +8.6    0         +6.9   \-        0       9,364  release.rst
 ==  ====================================  ==============  ======  ========  =====  ========  ======  =====  ==================
 
 Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's
@@ -70,4 +71,6 @@ router's markers after its last pass. Row 35 failed LVS on two open nets
 and was stopped; row 36 signed the block off, and row 37 is the release
 run from an empty build folder, with the same figures. Row 38 is the ECO's
 second round with its hold step, read by its own timer on the main build's
-first-round database, and row 39 signed that block off.
+first-round database, row 39 signed that block off, and row 40 is the
+release run of the same commit from an empty build folder, with the same
+figures.

@@ -1,12 +1,17 @@
-Release 1.0 of the crsic block
-==============================
+Releases of the crsic block
+===========================
 
-Release 1.0 is commit 737dddb. It was built and judged from a clean
-checkout of that commit with an empty build folder on this machine, on
-twelve threads, by one `make signoff` (started 2026-12-23 08:47 UTC), which
-ran every stage from synthesis to the hand-off views, the sign-off command
-and the project checks, and then by `signoff run signoff/crsic.toml
---release` on the same checkout and build.
+Release 1.1 is commit 06132d0. It differs from release 1.0 only in the
+ECO's second round, which also slows the registers of short paths to leave
+hold margin at FF (runs/flow_closure.rst, section 11). It was built and
+judged from a clean checkout of that commit with an empty build folder on
+this machine, on twelve threads, by one `make signoff
+SIGNOFF_FLAGS=--record` (14:13 to 17:00 UTC on 2026-12-23, with CI and
+sign-off run 10 beside it), which ran every stage from synthesis to the
+hand-off views, the sign-off command and the project checks, and then by
+`signoff run signoff/crsic.toml --release` on the same checkout and build.
+The views' manifest names the database and commit
+``v1.0-4-g06132d02a448``.
 
 1. Verdicts
 -----------
@@ -16,22 +21,22 @@ The verdicts of the two runs are listed below.
 ================================  ==========================================================
 Run                               Verdict
 ================================  ==========================================================
-`make signoff`, sign-off command  SIGNOFF PASS crsic: 28 passed; not applicable: lock, frozen,
-                                  antenna, rebuilt, levels, faults
+`make signoff`, sign-off command  SIGNOFF PASS crsic: 27 passed; not applicable: lock, frozen,
+                                  antenna, rebuilt, levels, faults, record
 `make signoff`, project checks    all pass: gating 98.7%, SLVT 13.6%, scan shift, four-state
                                   power-up, idle power 8.03%, Liberty arcs, each bad companion
-                                  failing as it should (make exit status 0, ended 11:13 UTC)
+                                  failing as it should (make exit status 0)
 `signoff run --release`           SIGNOFF PASS crsic: 28 passed; not applicable: lock, frozen,
-                                  antenna, rebuilt, levels, faults (11:44 to 12:00 UTC)
+                                  antenna, rebuilt, levels, faults (17:08 to 17:27 UTC)
 ================================  ==========================================================
 
 Lock is not applicable in a checkout that has no locked limits beside it,
 as in CI; the locked copies in signoff/ were compared in the main checkout
-by sign-off run 9, which passed it. Record compared the run's figures with
-the runs/signoff.csv of commit 737dddb, which still held run 5's figures,
-and passed. Every figure of the release run equals those of sign-off run 9
-(runs/signoff.rst, section 9), which judged the same commit's block built
-partly by hand, so the flow repeats exactly at twelve threads.
+by sign-off run 10, which passed it. Record is not applicable in the make,
+which wrote the record, and passed in the `--release` run against it. The
+runs/signoff.csv that the make wrote equals the one of sign-off run 10. The ECO's hold step chose the same 71 swaps as on
+the main build, and every figure of the release run equals those of
+sign-off run 10 (runs/signoff.rst, section 10).
 
 2. Figures
 ----------
@@ -42,8 +47,8 @@ are in the integration notes, section 12.
 =========================================  ==================================
 Figure                                     Release run
 =========================================  ==================================
-Setup WNS, SS / TT / FF                    +8.6 / +105.7 / +153.2 ps
-Hold WNS, SS / TT / FF                     +6.9 / +6.1 / +0.7 ps
+Setup WNS, SS / TT / FF                    +8.6 / +105.6 / +153.4 ps
+Hold WNS, SS / TT / FF                     +9.7 / +9.5 / +6.9 ps
 Port-register skew, SS                     42.0 ps (at most 47.05)
 Register clock-pin slew, TT                35.7 ps (at most 60)
 Cells after synthesis, placed              53,879, 64,212
@@ -78,7 +83,35 @@ Integration notes           doc/integration.rst              \-
 4. What stays open
 ------------------
 
-Nothing is pending at sign-off. Hold at FF has 0.7 ps of margin inside the
-block, so the top must time it flat with its netlist and SPEF. Power and
-IR drop at SS and FF rest on the project's own check, and the SRAM has
-only a typical model.
+Nothing is pending at sign-off. Hold at FF has 6.9 ps of margin inside the
+block, and two scan hops stay under the ECO's aim of 8 ps; the top should
+time the block flat with its netlist and SPEF. Power and IR drop at SS and
+FF rest on the project's own check, and the SRAM has only a typical model.
+
+
+5. Release 1.0
+--------------
+
+Release 1.0 is commit 737dddb, with hold at FF of +0.7 ps. It was built and
+judged from a clean checkout of that commit with an empty build folder, on
+twelve threads, by one `make signoff` (started 2026-12-23 08:47 UTC) and
+then by `signoff run signoff/crsic.toml --release` on the same checkout and
+build. Its verdicts are listed below.
+
+================================  ==========================================================
+Run                               Verdict
+================================  ==========================================================
+`make signoff`, sign-off command  SIGNOFF PASS crsic: 28 passed; not applicable: lock, frozen,
+                                  antenna, rebuilt, levels, faults
+`make signoff`, project checks    all pass: gating 98.7%, SLVT 13.6%, scan shift, four-state
+                                  power-up, idle power 8.03%, Liberty arcs, each bad companion
+                                  failing as it should (make exit status 0, ended 11:13 UTC)
+`signoff run --release`           SIGNOFF PASS crsic: 28 passed; not applicable: lock, frozen,
+                                  antenna, rebuilt, levels, faults (11:44 to 12:00 UTC)
+================================  ==========================================================
+
+Record compared the run's figures with the runs/signoff.csv of commit
+737dddb, which still held run 5's figures, and passed. Every figure of that
+release run equals those of sign-off run 9 (runs/signoff.rst, section 9):
+setup +8.6 / +105.7 / +153.2 ps and hold +6.9 / +6.1 / +0.7 ps at SS / TT /
+FF, with the other figures as in release 1.1.

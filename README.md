@@ -21,8 +21,11 @@ rounds, the second of which now also leaves hold margin at FF
 (runs/signoff.rst, section 10; runs/flow_closure.rst, section 11). The RTL
 is frozen at commit f9702b0 (runs/rtl_freeze.rst). On the main build the
 ECO's second round ran by its own command and the stage's stamp was set by
-hand. Release 1.0 is commit 737dddb, built from an empty build folder and
-signed off with the figures of run 9 (runs/release.rst). Figures that rest on the typical-only SRAM model are
+hand. Release 1.1 is commit 06132d0: `make signoff` from a clean checkout
+with an empty build folder gave SIGNOFF PASS with the same figures and
+passing project checks, and `signoff run --release` on the same build gave
+SIGNOFF PASS (runs/release.rst). Release 1.0 (commit 737dddb) had the
+figures of run 9, with hold +0.7 ps at FF. Figures that rest on the typical-only SRAM model are
 estimates.
 
 | Target | Specification | Measured | Run |
