@@ -9,7 +9,7 @@ own 200 MHz clock, tracks three cells (six estimation lanes) and holds eight
 256x128 SRAMs. The specification is doc/specification.rst, the ports and
 registers doc/interface.rst, and the integration notes doc/integration.rst.
 
-![Routed layout](runs/crsic_route.png)
+![Routed layout of the block of sign-off run 10 (make image-route)](runs/crsic_route.png)
 
 ## Status
 
