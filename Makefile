@@ -31,7 +31,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 .PHONY: all synth floorplan gpl place cts route eco eco-report final views views-bad image image-route clock-report clock-report-bad clock-tree-report-bad ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
         check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
-        signoff bench bench-long bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad clean FORCE
+        signoff power-breakdown bench bench-long bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -466,12 +466,19 @@ check-scan-shift-bad: $(STAMPS)/final.done
 	@mkdir -p $(CHECK_LOGS)
 	python3 checks/scan_shift/scan_shift.py --bad $(FINAL_ODB) 2>&1 | tee $(CHECK_LOGS)/scan_shift_bad.log
 
-# The ratio is judged at TT. SS and FF are reported on the same activity,
-# with the SRAM on its only (typical) view.
+# The ratio is judged at SS, TT and FF on one simulation's activity, with
+# the SRAM on its only (typical) view.
 check-idle-power: $(STAMPS)/final.done
 	@mkdir -p $(CHECK_LOGS)
 	python3 checks/idle_power/idle_power.py $(FINAL_NETLIST) --corner TT SS FF --spef $(RESULTS)/6_final.spef \
 	  2>&1 | tee $(CHECK_LOGS)/idle_power.log
+
+# Power of every cell by class, Vt flavour and unit, on the windows of the
+# last idle-power check of the same netlist
+power-breakdown: $(STAMPS)/final.done
+	@mkdir -p $(CHECK_LOGS)
+	python3 checks/idle_power/breakdown.py $(FINAL_NETLIST) --spef $(RESULTS)/6_final.spef \
+	  --table $(CHECK_LOGS)/power_breakdown.tsv 2>&1 | tee $(CHECK_LOGS)/power_breakdown.log
 
 # The swapped windows measure the idle stretch as full load, and the check
 # must fail on its own ratio, never on a crash.

@@ -60,10 +60,10 @@ LIBERTY = {
 }
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
-# The ratio limit is the specification's at TT. The SRAM has a typical view
-# only, so its share at SS and FF is an estimate.
+# The ratio limit holds at every corner that is measured. The SRAM has a
+# typical view only, so its share at SS and FF is an estimate.
 CORNERS        = ("TT", "SS", "FF")
-JUDGED_CORNER  = "TT"
+LOG_CORNER     = "TT"
 MACRO_LIBERTY  = "fakeram_256x128.lib"
 
 
@@ -568,7 +568,7 @@ def measure_power(netlist, runs, work):
             environment = dict(os.environ, IDLE_POWER_LIBS=" ".join(libraries), IDLE_POWER_NETLIST=netlist,
                                IDLE_POWER_SDC=os.path.join(ROOT, "flow", "crsic_func.sdc"),
                                IDLE_POWER_SPEF=spef or "", IDLE_POWER_SCOPE=SCOPE, IDLE_POWER_VCD=vcd)
-            suffix = "" if corner == JUDGED_CORNER else "_" + corner
+            suffix = "" if corner == LOG_CORNER else "_" + corner
             log_path = os.path.join(work, f"power_{name}{suffix}.log")
             command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                        os.path.join(HERE, "idle_power.tcl")]
@@ -610,9 +610,9 @@ def main():
     parser.add_argument("netlist", nargs="?", help="netlist (.v) or database (.odb); default: the flow's newest")
     parser.add_argument("--spef", action="append", default=[],
                         help="parasitics of the netlist, once for every corner or once per corner in order")
-    parser.add_argument("--corner", nargs="+", choices=CORNERS, default=[JUDGED_CORNER],
-                        help=f"Liberty corners of the standard cells, all on one simulation; "
-                             f"the ratio is judged at {JUDGED_CORNER} (default: {JUDGED_CORNER})")
+    parser.add_argument("--corner", nargs="+", choices=CORNERS, default=list(CORNERS),
+                        help="Liberty corners of the standard cells, all on one simulation, each judged "
+                             "(default: all)")
     parser.add_argument("--build", default=BUILD, help=f"folder of the build products (default: {BUILD})")
     parser.add_argument("--swap-windows", action="store_true",
                         help="measure the idle window as full load and the other way round")
@@ -720,18 +720,22 @@ def main():
                 f"has a TT view only")
 
         # Verdict
-        if JUDGED_CORNER not in summary:
-            say(f"no verdict: the limit is judged at {JUDGED_CORNER}, which was not asked for "
+        for corner in corners:
+            _, full_total, idle_total, ratio, _ = summary[corner]
+            suffix = "" if corner == LOG_CORNER else "_" + corner
+            print(f"full_power{suffix}_mw {full_total * 1e3:.4f}")
+            print(f"idle_power{suffix}_mw {idle_total * 1e3:.4f}")
+            print(f"idle_power{suffix}_pct {ratio:.2f}")
+        over = [corner for corner in corners if summary[corner][3] > LIMIT_PCT]
+        worst = max(corners, key=lambda corner: summary[corner][3])
+        if over:
+            others = [corner for corner in over if corner != worst]
+            also = f", also over at {', '.join(others)}" if others else ""
+            say(f"FAIL ratio {summary[worst][3]:.2f}% is over {LIMIT_PCT:.0f}% at {worst}{also} "
                 f"({time.time() - started:.0f} s)")
-            return 0
-        _, full_total, idle_total, ratio, _ = summary[JUDGED_CORNER]
-        print(f"full_power_mw {full_total * 1e3:.4f}")
-        print(f"idle_power_mw {idle_total * 1e3:.4f}")
-        print(f"idle_power_pct {ratio:.2f}")
-        if ratio > LIMIT_PCT:
-            say(f"FAIL ratio {ratio:.2f}% is over {LIMIT_PCT:.0f}% ({time.time() - started:.0f} s)")
             return 1
-        say(f"PASS ratio {ratio:.2f}% is at most {LIMIT_PCT:.0f}% ({time.time() - started:.0f} s)")
+        say(f"PASS ratio {summary[worst][3]:.2f}% at {worst}, the highest of {', '.join(corners)}, "
+            f"is at most {LIMIT_PCT:.0f}% ({time.time() - started:.0f} s)")
         return 0
     except (CheckFailure, NetlistError, OSError) as error:
         say(f"FAIL {error}")
