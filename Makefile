@@ -28,10 +28,10 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan gpl place cts route eco eco-report final views views-bad image image-route clock-report clock-report-bad clock-tree-report-bad ci ci-flow check-placed check-placed-bad early \
+.PHONY: all synth floorplan gpl place cts route eco leakage eco-report final views views-bad image image-route clock-report clock-report-bad clock-tree-report-bad ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
         check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
-        signoff power-breakdown bench bench-long bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad clean FORCE
+        signoff signoff-corners power-breakdown bench bench-long bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -48,7 +48,8 @@ INPUTS_cts       = $(STAMPS)/place.hash flow/clock.tcl flow/clock_repair.tcl flo
                    flow/clock_sram.tcl flow/clock_report.tcl
 INPUTS_route     = $(STAMPS)/cts.hash flow/route.tcl flow/scan_enable.tcl
 INPUTS_eco       = $(STAMPS)/route.hash flow/eco.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/route.tcl flow/scan_enable.tcl flow/crsic_func.sdc
-INPUTS_final     = $(STAMPS)/eco.hash flow/final.tcl
+INPUTS_leakage  = $(STAMPS)/eco.hash flow/leakage.tcl flow/vt_table.py flow/eco_swap.tcl flow/crsic_func.sdc
+INPUTS_final     = $(STAMPS)/leakage.hash flow/final.tcl
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(STAMPS)
@@ -61,7 +62,8 @@ $(STAMPS)/place.hash:     $(STAMPS)/gpl.hash
 $(STAMPS)/cts.hash:       $(STAMPS)/place.hash
 $(STAMPS)/route.hash:     $(STAMPS)/cts.hash
 $(STAMPS)/eco.hash:       $(STAMPS)/route.hash
-$(STAMPS)/final.hash:     $(STAMPS)/eco.hash
+$(STAMPS)/leakage.hash:  $(STAMPS)/eco.hash
+$(STAMPS)/final.hash:     $(STAMPS)/leakage.hash
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -74,6 +76,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
+leakage:   $(STAMPS)/leakage.done
 final:     $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -124,8 +127,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 # it changed get new global routes, and the detailed router draws every
 # signal net again inside the global routes. A second round on that block's
 # own extraction chooses Vt swaps alone, eco_swap.tcl makes them by odb,
-# which moves no wire, and writes 5_4_eco2.odb, which the final stage takes
-# as 5_route.odb. Extraction runs
+# which moves no wire, and writes 5_4_eco2.odb. Extraction runs
 # in sessions of its own, since it rewrites every wire and drops the
 # router's patches, which broke the deck when an ECO database was written
 # after it.
@@ -158,10 +160,37 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	  $(OPENROAD) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco2.log
 	ECO_IN=$(RESULTS)/5_4_eco1.odb ECO_SWAPS=$(RESULTS)/5_4_eco2.swaps ECO_OUT=$(RESULTS)/5_4_eco2.odb \
 	  $(OPENROAD) -exit flow/eco_swap.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco2_swap.log
-	cp $(RESULTS)/5_4_eco2.odb $(RESULTS)/5_route.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+# Leakage is recovered on the ECO block by Vt swaps alone, chosen at SS for
+# setup and checked at FF for hold, each corner in a session of its own on
+# the ECO block's extraction, which the swaps leave valid. The result,
+# 5_4_eco3.odb, is what the final stage takes as 5_route.odb.
+LEAKAGE_ENV = LEAKAGE_IN=$(RESULTS)/5_4_eco2.odb LEAKAGE_SPEF=$(RESULTS)/5_4_eco1.spef \
+  LEAKAGE_TABLE=$(RESULTS)/vt_table.tsv CRSIC_SDC=$(CURDIR)/flow/crsic_func.sdc
+LEAKAGE_SWAPS = $(RESULTS)/5_4_eco3.swaps
+
+$(STAMPS)/leakage.done: $(STAMPS)/leakage.hash $(STAMPS)/eco.done
+	python3 flow/vt_table.py $(RESULTS)/vt_table.tsv
+	$(LEAKAGE_ENV) LEAKAGE_ROUND=setup LEAKAGE_CORNER=SS LEAKAGE_LIBS="$(call ECO_LIBS,SS)" LEAKAGE_SWAPS=$(LEAKAGE_SWAPS) \
+	  $(OPENROAD) -exit flow/leakage.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco3_setup.log
+	$(LEAKAGE_ENV) LEAKAGE_ROUND=hold LEAKAGE_CORNER=FF LEAKAGE_LIBS="$(call ECO_LIBS,FF)" LEAKAGE_SWAPS=$(LEAKAGE_SWAPS) \
+	  $(OPENROAD) -exit flow/leakage.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco3_hold.log
+	ECO_IN=$(RESULTS)/5_4_eco2.odb ECO_SWAPS=$(LEAKAGE_SWAPS).kept ECO_OUT=$(RESULTS)/5_4_eco3.odb \
+	  $(OPENROAD) -exit flow/eco_swap.tcl 2>&1 | tee $(ECO_LOGS)/5_4_eco3_swap.log
+	$(LEAKAGE_ENV) LEAKAGE_IN=$(RESULTS)/5_4_eco3.odb LEAKAGE_ROUND=report LEAKAGE_CORNER=SS LEAKAGE_LIBS="$(call ECO_LIBS,SS)" \
+	  $(OPENROAD) -exit flow/leakage.tcl > $(ECO_LOGS)/5_4_eco3_report_SS.log 2>&1 & ss=$$!; \
+	$(LEAKAGE_ENV) LEAKAGE_IN=$(RESULTS)/5_4_eco3.odb LEAKAGE_ROUND=report LEAKAGE_CORNER=TT LEAKAGE_LIBS="$(call ECO_LIBS,TT)" \
+	  $(OPENROAD) -exit flow/leakage.tcl > $(ECO_LOGS)/5_4_eco3_report_TT.log 2>&1 & tt=$$!; \
+	$(LEAKAGE_ENV) LEAKAGE_IN=$(RESULTS)/5_4_eco3.odb LEAKAGE_ROUND=report LEAKAGE_CORNER=FF LEAKAGE_LIBS="$(call ECO_LIBS,FF)" \
+	  $(OPENROAD) -exit flow/leakage.tcl > $(ECO_LOGS)/5_4_eco3_report_FF.log 2>&1 & ff=$$!; \
+	status=0; for pid in $$ss $$tt $$ff; do wait $$pid || status=1; done; \
+	grep -h "^leakage " $(ECO_LOGS)/5_4_eco3_report_SS.log $(ECO_LOGS)/5_4_eco3_report_TT.log $(ECO_LOGS)/5_4_eco3_report_FF.log; \
+	exit $$status
+	cp $(RESULTS)/5_4_eco3.odb $(RESULTS)/5_route.odb
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/leakage.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
@@ -499,7 +528,15 @@ SIGNOFF_FLAGS ?=
 signoff: $(STAMPS)/final.done $(STAMPS)/views.done
 	status=0; \
 	signoff run signoff/crsic.toml --out build/signoff/crsic $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks power-breakdown signoff-corners || status=1; \
+	exit $$status
+
+# Sign-off's own power and IR drop at SS and FF, each in a run of its own
+signoff-corners: $(STAMPS)/final.done
+	signoff run signoff/crsic_ss.toml --only power,ir --out build/signoff/crsic_ss > build/signoff_ss.log 2>&1 & ss=$$!; \
+	signoff run signoff/crsic_ff.toml --only power,ir --out build/signoff/crsic_ff > build/signoff_ff.log 2>&1 & ff=$$!; \
+	status=0; for pid in $$ss $$ff; do wait $$pid || status=1; done; \
+	tail -n 4 build/signoff_ss.log build/signoff_ff.log; \
 	exit $$status
 
 clean:

@@ -575,14 +575,25 @@ sign-off ``ir`` check.
 11.3 Idle power and Vt
 ----------------------
 
-Idle standard-cell power at TT, with the clock running and no symbol, must be
-at most 12% of full load (back-to-back symbols at four passes). At idle only
-the clock trunk, the unit gates and their enable flops, the ingest port stage,
-the APB domain and leakage draw power. The design review estimated idle power
-at about 6% of full load.
+Idle standard-cell power, with the clock running and no symbol, must be at
+most 12% of full load (back-to-back symbols at four passes) at SS, TT and FF.
+The requirements give the limit without a corner, and the hand-off gives
+every figure per corner, so the limit holds at each of them. SS binds,
+because the kit's SS libraries are characterised at 100 C, where a cell
+leaks about ten times as much as at TT, while the activity and so the
+dynamic power of both windows are the same at every corner. At idle only
+the clock trunk, the unit gates and their enable flops, the ingest port
+stage, the APB domain and leakage draw power. The design review estimated
+idle power at about 6% of full load at TT.
 
 LVT is the first flavour and serves the flops and clock buffers. SLVT is used
-on critical paths, up to 35% of cells, and RVT serves leakage recovery.
+on critical paths, up to 35% of cells. RVT serves leakage recovery. Once the
+block is routed, a recovery step swaps data cells and registers to the next
+slower flavour (SLVT to LVT, LVT to RVT) wherever setup at SS keeps 5 ps and
+hold at FF keeps 6 ps, in the order of leakage saved per picosecond of delay
+added. Every flavour has the same footprint and pins, so no wire moves. The
+clock cells keep their flavour, so the clock arrivals stay as the tree and
+the ECO left them.
 
 
 12 Floorplan
