@@ -10,6 +10,11 @@
 set setup_margin_ps 5.0
 set hold_floor_ps   6.0
 
+# A swap moves other paths by fractions of a ps through the clock pins and
+# pin loads that it changes, so each swap keeps a cushion above the margin
+# and the whole block is judged against the margin every 100 swaps.
+set cushion_ps      1.0
+
 # A path with 300 ps of slack at SS loses at most 0.4 of its 641 ps of
 # delay when every cell on it slows by a flavour, the flop's clock to output
 # and setup included (kit's tables: 23 to 35%), so every cell whose paths
@@ -256,11 +261,10 @@ if {$::env(LEAKAGE_ROUND) eq "setup"} {
   figures bulk
   puts "leakage: [llength $bulk] cells with ${bulk_slack_ps} ps of setup slack swapped at once, $bulk_back taken back"
 
-  # The rest one at a time, each kept only while the paths through it keep
-  # the margin. A second pass takes the cells that the first made LVT.
-  # Slews into other cells also move paths that do not pass through a
-  # swapped cell, so the whole block is judged every 500 swaps, and the
-  # newest swaps are taken back until it holds the margin again.
+  # The rest one at a time, each kept only while the paths through it and
+  # its neighbours keep the margin and the cushion. A second pass takes the
+  # cells that the first made LVT. Where the whole block misses the margin
+  # at a check, the newest swaps are taken back until it holds again.
   set started [clock seconds]
   set taken_back 0
   for {set pass 1} {$pass <= 2} {incr pass} {
@@ -277,10 +281,10 @@ if {$::env(LEAKAGE_ROUND) eq "setup"} {
         set master $current
         set slower [slower_flavour $current]
       }
-      if {[setup_through $inst] < $floor + 0.5} continue
+      if {[setup_through $inst] < $floor + $cushion_ps} continue
       incr tried
       swap $inst $slower
-      if {[setup_around $inst] < $floor} {
+      if {[setup_around $inst] < $floor + $cushion_ps} {
         swap $inst $master
         continue
       }
@@ -288,8 +292,10 @@ if {$::env(LEAKAGE_ROUND) eq "setup"} {
       dict set swaps $name $slower
       lappend recent [list $name $master]
       incr kept
-      if {$kept % 500 == 0} {
+      if {$kept % 100 == 0} {
         incr taken_back [take_back recent swaps originals $floor]
+      }
+      if {$kept % 1000 == 0} {
         puts [format "leakage: pass %d, %d kept of %d tried, worst setup %+.1f ps, %d taken back, %d s" $pass \
                 $kept $tried [worst max] $taken_back [expr {[clock seconds] - $started}]]
       }
