@@ -323,8 +323,10 @@ if {$::env(LEAKAGE_ROUND) eq "setup"} {
   # ---------------------------------------------------------------------------
 
   # A slower capture register needs more hold, so where an endpoint falls
-  # under the floor its register goes back, and then any swapped cell on the
-  # endpoint's shortest path.
+  # under the floor its register goes back, then any swapped cell on the
+  # endpoint's shortest path, then the swapped registers on its clock net,
+  # whose clock pins load the capture clock. Names are the database's, which
+  # escape brackets where the timer's do not.
   figures routed
   set start_hold [worst min]
   set floor [expr {min($hold_floor_ps, $start_hold)}]
@@ -340,18 +342,25 @@ if {$::env(LEAKAGE_ROUND) eq "setup"} {
     set plan {}
     foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                    -slack_max $floor] {
-      set cells {}
+      set capture [[sta::sta_to_db_pin [$end pin]] getInst]
+      set cells [list [$capture getName]]
       foreach pin [[$end path] pins] {
         if {[$pin is_top_level_port]} continue
-        lappend cells [get_full_name [$pin instance]]
+        lappend cells [[[sta::sta_to_db_pin $pin] getInst] getName]
       }
-      lappend plan [list [get_full_name [$end pin]] [get_full_name [[$end pin] instance]] [lsort -unique $cells]]
+      set clock_pin [$capture findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        foreach iterm [[$clock_pin getNet] getITerms] {
+          if {[$iterm isInputSignal]} { lappend cells [[$iterm getInst] getName] }
+        }
+      }
+      lappend plan [list [get_full_name [$end pin]] $cells]
     }
     if {[llength $plan] == 0} break
     set done 0
     foreach item $plan {
-      lassign $item endpoint capture cells
-      foreach name [concat [list $capture] $cells] {
+      lassign $item endpoint cells
+      foreach name $cells {
         if {![dict exists $swaps $name]} continue
         swap [$block findInst $name] [dict get $originals $name]
         dict unset swaps $name
