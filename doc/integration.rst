@@ -159,16 +159,16 @@ stay within the limits below.
 ========================  ========================================  ==============================
 Arc in the Liberty        Limit                                     Worst figure
 ========================  ========================================  ==============================
-Setup at an input         at most S - L, at SS                      54.8 ps (scan_en)
-Hold at an input          at most L - 8 ps, at FF                   45.8 ps (apb_pwdata[0])
-Clock to output, late     at most S + L, at SS                      709.3 ps (m_grid_tdata[28])
-Clock to output, early    at least L + 8 ps, at FF                  322.6 ps (m_est_tdata[43])
+Setup at an input         at most S - L, at SS                      66.5 ps (scan_en)
+Hold at an input          at most L - 8 ps, at FF                   39.5 ps (apb_pwdata[5])
+Clock to output, late     at most S + L, at SS                      737.0 ps (m_grid_tdata[28])
+Clock to output, early    at least L + 8 ps, at FF                  327.7 ps (m_est_tdata[43])
 ========================  ========================================  ==============================
 
-The worst figures are read from the models of sign-off run 10's block by
+The worst figures are read from the models of sign-off run 11's block by
 ``make views-arcs`` (flow/views/liberty_arcs.py), which takes S from the
 ``func`` SDC and L from the views. Every limit holds at SS, TT and FF, with
-at least 20.0 ps of margin (hold at an input, FF).
+at least 26.2 ps of margin (hold at an input, FF).
 
 
 6 Output streams
@@ -319,8 +319,8 @@ The views carry the following limits.
   against 41.3 ps of hold slack on the netlist under the block's SDC (sign-off
   run 10). The netlist with its SPEF and SDC is the reference for
   hold at the block's outputs.
-* Hold inside the block has at least 6.9 ps of slack at FF (sign-off run
-  10). A top that times a block flat can read hold inside it 4 to 6 ps
+* Hold inside the block has at least 6.2 ps of slack at FF (sign-off run
+  11). A top that times a block flat can read hold inside it 4 to 6 ps
   worse than the block alone, through the clock slew and the parasitics at
   its pins. The margin covers that, and the top should still time the block
   flat with its netlist and SPEF.
@@ -336,20 +336,22 @@ The views carry the following limits.
 12 Figures per corner
 =====================
 
-The figures below come from sign-off run 10 (``make signoff
-SIGNOFF_FLAGS=--record`` on commit 06132d0), which signed the block off, and
-from the hand-off views of the same block. The timing figures of each mode
-and corner are listed below.
+The figures below come from sign-off run 11 (``make signoff
+SIGNOFF_FLAGS=--record`` on commit 49323e1, main build), which signed the
+block of release 1.2 off, from its runs of sign-off's power and ir checks at
+SS and FF (``make signoff-corners``), from the project's checks of the same
+make, and from the hand-off views of the same block. The timing figures of
+each mode and corner are listed below.
 
 =====  ======  ===============  ===============  ===============  ===============  ==================
 Mode   Corner  Setup WNS        Setup TNS        Hold WNS         Hold TNS         Port-register skew
 =====  ======  ===============  ===============  ===============  ===============  ==================
-func   SS      +8.6 ps          0.0 ps           +9.7 ps          0.0 ps           42.0 ps
-func   TT      +105.6 ps        0.0 ps           +9.5 ps          0.0 ps           29.4 ps
-func   FF      +153.4 ps        0.0 ps           +6.9 ps          0.0 ps           29.0 ps
-shift  SS      +787.2 ps        0.0 ps           +9.7 ps          0.0 ps           37.8 ps
-shift  TT      +839.7 ps        0.0 ps           +9.5 ps          0.0 ps           29.4 ps
-shift  FF      +867.7 ps        0.0 ps           +6.9 ps          0.0 ps           26.1 ps
+func   SS      +5.9 ps          0.0 ps           +13.2 ps         0.0 ps           42.0 ps
+func   TT      +104.3 ps        0.0 ps           +12.8 ps         0.0 ps           29.4 ps
+func   FF      +155.5 ps        0.0 ps           +6.2 ps          0.0 ps           29.0 ps
+shift  SS      +745.7 ps        0.0 ps           +13.2 ps         0.0 ps           37.9 ps
+shift  TT      +815.7 ps        0.0 ps           +12.8 ps         0.0 ps           29.4 ps
+shift  FF      +851.9 ps        0.0 ps           +6.2 ps          0.0 ps           26.1 ps
 =====  ======  ===============  ===============  ===============  ===============  ==================
 
 The port-register skew limit is 47.05 ps in ``func`` and 500 ps in
@@ -360,45 +362,46 @@ below.
 =============  ======  ===============  ===============  ===============  ===============
 Clock          Corner  Mean             Earliest         Latest           Clock-pin slew
 =============  ======  ===============  ===============  ===============  ===============
-``clk``        SS      394.5 ps         358.8 ps         436.3 ps         42.2 ps
-``clk``        TT      302.3 ps         277.5 ps         331.6 ps         35.7 ps
-``clk``        FF      250.4 ps         233.1 ps         279.4 ps         33.5 ps
-``apb_clk``    SS      123.2 ps         119.7 ps         125.2 ps         27.3 ps
-``apb_clk``    TT      91.6 ps          89.0 ps          93.4 ps          22.5 ps
-``apb_clk``    FF      73.8 ps          71.3 ps          76.7 ps          21.1 ps
+``clk``        SS      394.4 ps         358.8 ps         436.3 ps         41.6 ps
+``clk``        TT      302.2 ps         277.5 ps         331.6 ps         35.1 ps
+``clk``        FF      250.4 ps         233.1 ps         279.4 ps         32.9 ps
+``apb_clk``    SS      123.1 ps         119.6 ps         125.1 ps         27.0 ps
+``apb_clk``    TT      91.5 ps          88.9 ps          93.2 ps          22.3 ps
+``apb_clk``    FF      73.7 ps          71.3 ps          76.5 ps          20.6 ps
 =============  ======  ===============  ===============  ===============  ===============
 
 Power at full load (back-to-back symbols at four passes) and at idle is
-listed below. Sign-off measures power at TT only, on its own activity. The
+listed below. Sign-off measures power at each corner on its own workload
+run, with each SRAM at its Liberty power plus the 2.0 mW of section 7. The
 project's idle-power check (``make check-idle-power``) simulates the routed
-netlist once and reports every corner on that activity, with the SRAM on its
-typical model at each corner, so its macro share (14.27 mW at full load,
-1.03 mW at idle) is an estimate.
+netlist once and reads every corner on that activity over its full-load and
+idle windows, with the SRAM on its typical model at each corner, so its
+macro share (14.27 mW at full load, 1.03 mW at idle) is an estimate. The
+idle share is that of the standard cells, and its limit of 12% holds at
+every corner.
 
 ======  ===============  ===============  ===============  ===============  ===============
 Corner  Full load,       Full load,       Standard cells,  Standard cells,  Idle share
         sign-off         project check    full load        idle
 ======  ===============  ===============  ===============  ===============  ===============
-SS      not measured     34.79 mW         20.53 mW         2.86 mW          13.9%
-TT      47.60 mW         38.17 mW         23.90 mW         1.92 mW          8.0%
-FF      not measured     45.59 mW         31.33 mW         2.43 mW          7.7%
+SS      43.72 mW         33.45 mW         19.18 mW         2.02 mW          10.55%
+TT      47.09 mW         37.64 mW         23.37 mW         1.79 mW          7.65%
+FF      53.26 mW         44.92 mW         30.65 mW         2.34 mW          7.64%
 ======  ===============  ===============  ===============  ===============  ===============
 
-The specification's idle limit of 12% applies at TT, where the check passes.
-The kit's SS library is characterised at 100 C, so leakage alone gives the
-SS idle share. Of the two TT totals, sign-off's holds 16.0 mW that the
-check leaves out, the 2.0 mW that sign-off adds to each SRAM (section 7).
-On the Liberty models alone sign-off gives 11.83 mW for the SRAMs and
-19.77 mW for the standard cells (its instance report, sign-off run 10),
-2.44 and 4.13 mW below the check. Sign-off averages over the whole
-workload run and the check over its full-load window only, which likely
-accounts for the rest, but that part was not measured. The static IR drop of each rail with its share of the chip's 2% is
-listed below. Sign-off measures it at TT only.
+Of the sign-off totals, 16.0 mW is the 2.0 mW that sign-off adds to each
+SRAM. Leakage of the standard cells is 0.44 mW at SS, 0.05 mW at TT and
+0.03 mW at FF at full load, and the clock trunk draws 1.30 mW at SS, 1.57 mW
+at TT and 2.11 mW at FF at idle as at full load (runs/leakage_recovery.rst).
+The static IR drop of each rail with its share of the chip's 2% is listed
+below.
 
 ======  ===============  ===============  ===============  ===============
 Corner  Drop, VDD        Share of 2%      Drop, VSS        Share of 2%
 ======  ===============  ===============  ===============  ===============
-TT      1.32%            66%              0.53%            26%
+SS      1.37%            69%              0.54%            27%
+TT      1.32%            66%              0.52%            26%
+FF      1.41%            70%              0.56%            28%
 ======  ===============  ===============  ===============  ===============
 
 The size of the routed block is listed below.

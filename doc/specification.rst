@@ -592,8 +592,8 @@ block is routed, a recovery step swaps data cells and registers to the next
 slower flavour (SLVT to LVT, LVT to RVT) wherever setup at SS keeps 5 ps and
 hold at FF keeps 6 ps, in the order of leakage saved per picosecond of delay
 added. Every flavour has the same footprint and pins, so no wire moves. The
-clock cells keep their flavour, so the clock arrivals stay as the tree and
-the ECO left them.
+clock tree's buffers and gates keep their flavour, so the clock arrivals stay
+as the tree and the ECO left them.
 
 
 12 Floorplan

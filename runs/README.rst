@@ -51,6 +51,10 @@ No  Run                                   Stage reached   WNS     TNS       Hold
 38  Commit 06132d0, ECO, hold by Vt       ECO swaps       +8.6    \-        +6.9   \-        \-      \-     flow_closure.rst
 39  Commit 06132d0, tenth sign-off        sign-off        +8.6    0         +6.9   \-        0       9,364  signoff.rst
 40  Commit 06132d0, release run           sign-off        +8.6    0         +6.9   \-        0       9,364  release.rst
+41  Commit 1169803, leakage step          leakage swaps   +5.0    \-        \-     \-        \-      \-     leakage_recovery.rst
+42  Commit b25e96e, leakage step          leakage swaps   +5.9    \-        +4.9   \-        \-      \-     leakage_recovery.rst
+43  Commit 49323e1, leakage step          leakage swaps   +5.9    \-        +6.2   \-        \-      \-     leakage_recovery.rst
+44  Commit 49323e1, eleventh sign-off     sign-off        +5.9    0         +6.2   \-        0       9,364  signoff.rst
 ==  ====================================  ==============  ======  ========  =====  ========  ======  =====  ==================
 
 Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's
@@ -74,3 +78,10 @@ second round with its hold step, read by its own timer on the main build's
 first-round database, row 39 signed that block off, and row 40 is the
 release run of the same commit from an empty build folder, with the same
 figures.
+
+Row 41 was the first form of the leakage step on the main build's ECO
+block, read by its own timer at SS and stopped in its first pass, when its
+block check was taking back most of every 500 swaps. Row 42 is the step
+with the cushion, whose hold round at FF stopped the stage at +4.9 ps.
+Row 43 is the same setup round with the mended hold round run by hand, and
+row 44 signed that block off. No release run of commit 49323e1 was made.

@@ -1,6 +1,31 @@
 Releases of the crsic block
 ===========================
 
+Release 1.2 is commit 49323e1. It adds the leakage recovery stage between
+the ECO and the final stage (runs/leakage_recovery.rst), judges the idle
+share at SS, TT and FF, and measures sign-off's power and IR drop at SS and
+FF as well as at TT. Releases 1.1 and 1.0 are described below it.
+
+1. Release 1.2
+--------------
+
+The block of commit 49323e1 was signed off on the main build by sign-off
+run 11 (runs/signoff.rst, section 11), SIGNOFF PASS with 28 checks passed,
+and the project's checks passed. On that build the recovery stage's setup
+round ran under commit b25e96e, whose setup round is the same, and its hold
+round, swaps and reports ran by hand before the stage's stamp was set. The
+release run, `make signoff` from a clean checkout of commit 49323e1 with an
+empty build folder and then `signoff run signoff/crsic.toml --release` on
+the same build, has not been made, because a clean build with the new stage
+takes about three hours and fifteen minutes here. Release runs of commits
+1169803 and b25e96e were started and stopped, the first during placement
+when the stage's block check was changed, the second during detailed
+routing once its hold round was found to stop the stage. Release 1.2 therefore stands on the main build's
+sign-off until its release run gives both verdicts.
+
+2. Release 1.1
+--------------
+
 Release 1.1 is commit 06132d0. It differs from release 1.0 only in the
 ECO's second round, which also slows the registers of short paths to leave
 hold margin at FF (runs/flow_closure.rst, section 11). It was built and
@@ -13,8 +38,8 @@ hand-off views, the sign-off command and the project checks, and then by
 The views' manifest names the database and commit
 ``v1.0-4-g06132d02a448``.
 
-1. Verdicts
------------
+2.1 Verdicts
+~~~~~~~~~~~~
 
 The verdicts of the two runs are listed below.
 
@@ -38,8 +63,8 @@ runs/signoff.csv that the make wrote equals the one of sign-off run 10. The ECO'
 the main build, and every figure of the release run equals those of
 sign-off run 10 (runs/signoff.rst, section 10).
 
-2. Figures
-----------
+2.2 Figures
+~~~~~~~~~~~
 
 The main figures of the release run are listed below. The per-corner tables
 are in the integration notes, section 12.
@@ -59,8 +84,8 @@ DRC, LVS                                   0 violations, 7 of 7
 Latency, throughput                        1,898 cycles, 1,896 cycles a symbol
 =========================================  ==================================
 
-3. Deliverables
----------------
+2.3 Deliverables
+~~~~~~~~~~~~~~~~
 
 Each hand-off view is written by `make views` into build/views from the
 final database that sign-off judged, and build/views/manifest.txt names the
@@ -80,8 +105,8 @@ Constraints                 crsic_func_SS.sdc and so on,     flow/views/sdc.tcl
 Integration notes           doc/integration.rst              \-
 ==========================  ===============================  =========================
 
-4. What stays open
-------------------
+2.4 What stays open
+~~~~~~~~~~~~~~~~~~~
 
 Nothing is pending at sign-off. Hold at FF has 6.9 ps of margin inside the
 block, and two scan hops stay under the ECO's aim of 8 ps; the top should
@@ -89,7 +114,7 @@ time the block flat with its netlist and SPEF. Power and IR drop at SS and
 FF rest on the project's own check, and the SRAM has only a typical model.
 
 
-5. Release 1.0
+3. Release 1.0
 --------------
 
 Release 1.0 is commit 737dddb, with hold at FF of +0.7 ps. It was built and

@@ -10,11 +10,11 @@ crsic,core_area_um2,38026
 crsic,die_area_um2,38890.6
 crsic,excepted_endpoints,676
 crsic,exceptions,23
-crsic,hold_slack_ns,0.006858
+crsic,hold_slack_ns,0.006238
 crsic,max_delays_ns,2.941
 crsic,period_ns,0.941
-crsic,power_mw,47.598
-crsic,setup_slack_ns,0.008625
+crsic,power_mw,47.0915
+crsic,setup_slack_ns,0.005883
 crsic,synth_cells,53879
 crsic,timed_endpoints,50659
 crsic,wire_length_um,407705

@@ -291,3 +291,41 @@ one of the two whose launching register could not be slowed. The project
 checks of the same make all passed with the figures of run 9 (gating 98.7%,
 SLVT 13.6%, scan shift, four-state power-up, idle power 8.03% at TT, Liberty
 arcs with at least 20.0 ps of margin).
+
+11. Run after leakage recovery
+------------------------------
+
+The eleventh run (`make signoff SIGNOFF_FLAGS=--record` on commit 49323e1,
+main build) judged the block after the leakage recovery stage, whose 17,587
+Vt swaps moved no wire (runs/leakage_recovery.rst, section 2). The stage's
+stamp was set by hand after its hold round, swaps and reports had run by
+hand, and the final stage, the views and sign-off then ran by make::
+
+    eco_swap: 17587 swaps, 64172 nets with wires before and 64172 after
+    SIGNOFF PASS crsic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It renewed runs/signoff.csv, and runs/signoff_paths.txt is generated from
+it. Sign-off read the same setup and hold as the stage's own timer on each
+corner (+5.9 ps at SS, +6.2 ps at FF). Against run 10:
+
+==========================  ==============  ==============
+Figure                      Run 10          Run 11
+==========================  ==============  ==============
+Setup WNS, SS / TT / FF     +8.6 / +105.6   +5.9 / +104.3
+                            / +153.4 ps     / +155.5 ps
+Hold WNS, SS / TT / FF      +9.7 / +9.5 /   +13.2 / +12.8
+                            +6.9 ps         / +6.2 ps
+Port skew, SS / TT / FF     42.0 / 29.4 /   42.0 / 29.4 /
+                            29.0 ps         29.0 ps
+Clock-pin slew, TT          35.7 ps         35.1 ps
+Power, TT                   47.60 mW        47.09 mW
+Leakage, TT                 \-              1.08 mW (1.03 of
+                                            it the SRAMs)
+IR drop, VDD / VSS          1.32 / 0.53%    1.32 / 0.52%
+DRC, LVS                    0, 7 of 7       0, 7 of 7
+==========================  ==============  ==============
+
+The worst setup path at SS runs from ``u_cancel.lane_at[0][3]`` to
+``u_cancel.difference_im[0][19]``, and the worst hold path at FF is the scan
+hop from ``g_lane[3].u_lane.sample[0][1]`` to
+``u_sequencer.est_edge[2][102]``.

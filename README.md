@@ -9,54 +9,70 @@ own 200 MHz clock, tracks three cells (six estimation lanes) and holds eight
 256x128 SRAMs. The specification is doc/specification.rst, the ports and
 registers doc/interface.rst, and the integration notes doc/integration.rst.
 
-![Routed layout of the block of sign-off run 10 (make image-route)](runs/crsic_route.png)
+![Routed layout of the block of sign-off run 10 (make image-route); the Vt swaps of sign-off run 11 moved no cell or wire](runs/crsic_route.png)
 
 ## Status
 
-The block is **signed off**: sign-off run 10 (`make signoff
-SIGNOFF_FLAGS=--record` on commit 06132d0) ended in SIGNOFF PASS with 28
-checks passed, none failed and no row in signoff/pending. It judged the
-closure run's block on the outline fixed at RTL freeze after the ECO's two
-rounds, the second of which now also leaves hold margin at FF
-(runs/signoff.rst, section 10; runs/flow_closure.rst, section 11). The RTL
-is frozen at commit f9702b0 (runs/rtl_freeze.rst). On the main build the
-ECO's second round ran by its own command and the stage's stamp was set by
-hand. Release 1.1 is commit 06132d0: `make signoff` from a clean checkout
-with an empty build folder gave SIGNOFF PASS with the same figures and
-passing project checks, and `signoff run --release` on the same build gave
-SIGNOFF PASS (runs/release.rst). Release 1.0 (commit 737dddb) had the
-figures of run 9, with hold +0.7 ps at FF. Figures that rest on the typical-only SRAM model are
-estimates.
+Release 1.2 is commit 49323e1 (flow of the leakage recovery stage). Its
+block was signed off on the main build: sign-off run 11 (`make signoff
+SIGNOFF_FLAGS=--record` on commit 49323e1) ended in SIGNOFF PASS with 28 checks passed, none failed and no row in signoff/pending, and the
+project's checks, the idle share at SS, TT and FF among them, passed
+(runs/signoff.rst, section 11; runs/leakage_recovery.rst). On the main build
+the recovery stage's setup round ran under commit b25e96e, whose setup round
+is the same, its hold round, swaps and reports ran by hand with commit
+49323e1's script, and the stage's stamp was set by hand. The release run
+(`make signoff` from a clean checkout with an empty build folder, then
+`signoff run --release`) has not been made for release 1.2, so release 1.2
+is signed off on the main build only (runs/release.rst, section 1).
+
+Release 1.1 (commit 06132d0) stays buildable and signed off: both release
+runs gave SIGNOFF PASS (runs/release.rst, section 2). Its block misses the
+idle share at SS (13.92%), which the specification now holds at every
+corner. The RTL is frozen at commit f9702b0 (runs/rtl_freeze.rst). Figures
+that rest on the typical-only SRAM model are estimates.
+
+The specification's targets and the figures of the release 1.2 block are
+listed below. SS, TT and FF figures are given in that order.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +8.6 ps (func), +105.6 ps at TT, +153.4 ps at FF | sign-off run 10 |
-| Hold at every corner | slack >= 0 | +9.7 ps at SS, +9.5 ps at TT, +6.9 ps at FF | sign-off run 10 |
-| Port registers within 5% of the period of the mean clock arrival | 47.05 ps | 42.0 ps at SS, 29.4 ps at TT, 29.0 ps at FF (9,469 registers) | sign-off run 10 |
-| Register clock-pin slew at TT | at most 60 ps | 35.7 ps | sign-off run 10 |
-| Buffer at every switching port | every port | every port, the 26 scan ports included | sign-off run 10 |
-| SRAMs clocked ahead of the register mean | about 50 ps | 44.9 to 55.0 ps at SS, 38.1 to 46.9 ps at FF (placement parasitics) | closure run, tree stage |
-| Latency, isolated four-pass symbol | at most 2,100 cycles | 1,898 cycles | sign-off run 10, bench |
-| Back-to-back symbols at four passes | (engine-bound) | 1,896 cycles a symbol | sign-off run 10, bench |
-| Placed cells | about 50,000 (corrected planned size 53,900 synthesised, 63,300 placed) | 53,879 after synthesis, 64,212 placed | sign-off run 10 |
-| Outline | fixed at RTL freeze: die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | sign-off run 10 |
-| Utilisation | 54% | 9,363.9 um2 of standard cells and 11,235.8 um2 of macros, 54.2% of the core | sign-off run 10 |
-| Spare gates | about 0.5% of the cells | 336 gates in 56 groups, 0.53% | closure run |
-| Static IR drop | within 2% per rail | 1.32% VDD, 0.53% VSS | sign-off run 10 |
-| Power at full load, TT | (reported) | 47.60 mW (27.83 mW of it the SRAM model, an estimate) | sign-off run 10 |
-| Signal layers | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | sign-off run 10 |
-| Router and deck violations | none | 0 and 0 | sign-off run 10 |
-| LVS | every item | 7 of 7 | sign-off run 10 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 10 |
-| CI time | about 20 minutes | 8 min 25 s for .ci/run on commit 1373c05 (11.7 minutes for its parts under load) | runs/ci_time.rst |
+| Compute clock, setup with 5% OCV (7.1) | 941 ps, slack >= 0 at SS | +5.9 ps at SS, +104.3 ps at TT, +155.5 ps at FF (func) | sign-off run 11 |
+| Hold at every corner (7.1) | slack >= 0 | +13.2 ps at SS, +12.8 ps at TT, +6.2 ps at FF | sign-off run 11 |
+| APB clock (7.1) | 5 ns | setup +1,680.2 / +1,909.2 / +2,035.2 ps, hold +42.7 / +26.9 / +16.5 ps | sign-off run 11 |
+| Shift mode (7.1) | 10 ns, scan_en = 1 | setup +745.7 / +815.7 / +851.9 ps, hold +13.2 / +12.8 / +6.2 ps | sign-off run 11 |
+| Port budgets, s_axis, m_grid, m_est, apb, scan (7.4) | outside delays of 376, 470, 423, 2,500 and 376 ps | every port met in both modes; Liberty port arcs within their shares with at least 26.2 ps of margin | sign-off run 11, make views-arcs |
+| Port registers within 5% of the period of the mean clock arrival (7.4) | 47.05 ps | 42.0 / 29.4 / 29.0 ps (9,469 registers) | sign-off run 11 |
+| Register clock-pin slew (7.1) | at most 60 ps at TT | 35.1 ps (41.6 ps at SS, 32.9 ps at FF in the views) | sign-off run 11 |
+| SRAMs clocked ahead of the register mean (7.3) | about 50 ps | 23.4 to 43.6 ps at SS, 31.0 to 44.3 ps at FF, under 50 ps at every macro, as in release 1.1 | sign-off run 11, make clock-report |
+| Smoother loop and SRAM paths (7.2, 7.3) | inside the 941 ps at SS | inside the setup figure above, not read apart | sign-off run 11 |
+| Clock-domain crossings (7.5) | synchronisers, one clk period on crossing paths | crossings check passed | sign-off run 11 |
+| Latency, isolated four-pass symbol (5) | at most 2,100 cycles | 1,898 cycles | sign-off run 11, bench |
+| Back-to-back symbols at four passes (5) | engine-bound | 1,896 cycles a symbol | sign-off run 11, bench |
+| Placed cells (1, 12.1) | about 50,000 (corrected 53,900 synthesised, 63,300 placed) | 53,879 after synthesis, 64,212 placed | sign-off run 11 |
+| Outline (12.1) | die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | sign-off run 11 |
+| Utilisation (12.1) | 54% | 9,363.9 um2 of standard cells and 11,235.8 um2 of macros, 54.2% of the core | sign-off run 11 |
+| Macros (12.2) | two rows of four on the north and south edges | placed as planned, check-floorplan passes | CI (make ci) |
+| Pin sides and layers (12.3) | streams west and east on M4 and M6, APB north and clock, reset and scan south on M5 and M7 | check-floorplan passes on every port | CI (make ci) |
+| Spare gates (12.4) | about 0.5% of the cells | 336 gates in 56 groups | closure run |
+| Idle share, standard cells (11.3) | at most 12% of full load at every corner | 10.55% at SS, 7.65% at TT, 7.64% at FF (release 1.1: 13.92%, 8.03%, 7.74%) | make check-idle-power, sign-off run 11 |
+| Full-load power (11.3) | (reported) | sign-off 43.72 / 47.09 / 53.26 mW (27.83 mW of each the SRAM model, an estimate); project check, standard cells, 19.18 / 23.37 / 30.65 mW | sign-off run 11 and its SS and FF runs |
+| Static IR drop (11.2) | within 2% per rail | VDD 1.37 / 1.32 / 1.41%, VSS 0.54 / 0.52 / 0.56% | sign-off run 11 and its SS and FF runs |
+| SLVT share (11.3) | at most 35% of cells | 3.6%; LVT 14.5%, RVT 81.8% | make check-vt-mix, sign-off run 11 |
+| Clock gating (9) | at least 90% of the flops behind a gate | 98.7% of 9,622 flops | make check-gating, sign-off run 11 |
+| Scan chains and length (10) | 13 chains of at most 800 flops, every flop on a chain | 13 chains, the longest 790 flops, every chain shifted on the routed netlist | make check-scan-shift, sign-off run 11 |
+| Buffer at every switching port (12.3) | every port | every port, the 26 scan ports included | sign-off run 11 |
+| Signal layers (1, 11.1) | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | sign-off run 11 |
+| Router and deck violations (13) | none | 0 and 0 | sign-off run 11 |
+| LVS (13) | every item | 7 of 7 | sign-off run 11 |
+| Bench, coverage, mutants (13) | every run passes; 90% of lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 11 |
+| CI time | about 20 minutes | 13 min 42 s for .ci/run on commit fec045a, beside a release build | runs/ci_time.rst |
 
-The project's own checks ran on the final netlist and database of the same
-block (`make checks`, each with its bad companion failing as it should) and
-all passed: clock gating 98.7% of the flops (at least 90%), SLVT 13.6% of the
-cells (at most 35%), the scan shift simulation of the routed netlist on all
-13 chains, the four-state power-up, idle power (section 12 of the
-integration notes) and the Liberty models' port arcs against the block
-shares at SS, TT and FF.
+The numbers in parentheses are the sections of the specification. Power and
+IR drop at SS and FF come from sign-off's own power and ir checks run at
+that corner (`make signoff-corners`, signoff/crsic_ss.toml and
+crsic_ff.toml), and the SRAM's power is its typical model's at every
+corner. The idle share comes from the project's check, which simulates the
+routed netlist once and reads every corner on that activity.
 
 ## Closed and open
 
@@ -67,18 +83,18 @@ crossings, the SYMBOLS wrap and the sequencer guard (runs/verification.rst),
 scan insertion with a buffer at every scan port, the outline fixed at the
 freeze figures with the spare gates, the clock tree with every SRAM clocked
 ahead of the registers, routing on M2 to M7, the ECO stage (two rounds, no
-router or deck violation), sign-off with no pending row, the hand-off views
-and their checks, and CI under its time aim.
+router or deck violation), leakage recovery with the idle share under 12% at
+every corner, sign-off with no pending row, power and IR drop from sign-off
+at SS, TT and FF, the hand-off views and their checks, and CI under its time
+aim.
 
-Open: nothing is pending at sign-off. Hold at FF has 6.9 ps of margin in
-the block, above the 4 to 6 ps by which hold inside a top can read worse
-than in the block alone (`signoff help closing`); the top should still time
-the block flat with its netlist and SPEF (doc/integration.rst, section 11).
-Two scan hops stay under the 8 ps that the ECO aims at, because their
-launching registers' scan enable lies on the worst setup path. Power and IR
-drop at SS and FF rest on the project's own check, since sign-off measures
-them at TT only, and the SRAM's power is its typical model's at every
-corner.
+Open: the release run of release 1.2 from a clean checkout, and
+`signoff run --release` on its build, have not been made. Hold at FF has
+6.2 ps of margin in the block, just above the 6 ps floor that leaves room
+for the 4 to 6 ps by which hold inside a top can read worse than in the
+block alone (`signoff help closing`); the top should still time the block
+flat with its netlist and SPEF (doc/integration.rst, section 11). The clock
+network keeps its LVT and SLVT cells, which leak 0.15 mW at SS.
 
 ## Layout of the repository
 
@@ -89,8 +105,8 @@ corner.
 | model/ | bit-exact Python reference model and the vector generator |
 | tests/cases/ | generated vectors and the bad inputs of the project's own checks |
 | flow/ | constraints by mode, synthesis, floorplan, pins, power grid, scan, spare gate, clock, route and ECO scripts; flow/views/ writes and checks the hand-off views |
-| checks/ | the project's own checks: four-state power-up, clock-gating share, Vt mix, scan shift, idle power |
-| signoff/ | sign-off configuration, the specification's locked limits and the open items |
+| checks/ | the project's own checks: four-state power-up, clock-gating share, Vt mix, scan shift, idle power and its breakdown |
+| signoff/ | sign-off configuration with its SS and FF power variants, the specification's locked limits and the open items |
 | doc/ | specification, interface, design review table, integration notes |
 | runs/ | run table, run records, layout picture and report excerpts |
 
@@ -107,9 +123,11 @@ project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it at four threads; 8 min 25 s on commit 1373c05, runs/ci_time.rst): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block in two rounds (edits with every wire redrawn, then Vt swaps alone for setup and for hold at FF), and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
+| `make place`, `make cts`, `make route`, `make eco`, `make leakage`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block in two rounds (edits with every wire redrawn, then Vt swaps alone for setup and for hold at FF), `leakage` swaps cells with setup slack to slower Vt flavours, and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist with and without physical cells, SPEF and Liberty at SS, TT and FF, and a stand-alone SDC per mode and corner, each read back; `make views-bad` shows each view check failing on a wrong view; `make views-arcs` reads the models' port arcs against the block shares, `make views-arcs-bad` fails on a hand-written model |
 | `make checks` | the project's own checks on the final netlist and database, each with its bad companion |
+| `make power-breakdown` | power of every cell by class, Vt flavour and unit over the idle-power check's windows, after `make check-idle-power` |
+| `make signoff-corners` | sign-off's power and ir checks at SS and FF, each in a run of its own (part of `make signoff`) |
 | `make bench-long` | bench runs outside CI: crossings with a late-resolving synchroniser model, the SYMBOLS wrap past 65,536, the sequencer guard monitor, each with its bad companion (runs/verification.rst) |
-| `make signoff` | every result from a clean checkout to GDS, the full sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | every result from a clean checkout to GDS, the full sign-off run, the project's own checks, the power breakdown and sign-off's power and IR drop at SS and FF (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `python3 model/gen_vectors.py` | regenerates tests/cases from the model |
