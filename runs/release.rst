@@ -1,7 +1,7 @@
 Releases of the crsic block
 ===========================
 
-Release 1.2 is commit 49323e1. It adds the leakage recovery stage between
+Release 1.2 is to be made from commit 49323e1. It adds the leakage recovery stage between
 the ECO and the final stage (runs/leakage_recovery.rst), judges the idle
 share at SS, TT and FF, and measures sign-off's power and IR drop at SS and
 FF as well as at TT. Releases 1.1 and 1.0 are described below it.

@@ -13,8 +13,8 @@ registers doc/interface.rst, and the integration notes doc/integration.rst.
 
 ## Status
 
-Release 1.2 is commit 49323e1 (flow of the leakage recovery stage). Its
-block was signed off on the main build: sign-off run 11 (`make signoff
+Release 1.2 is to be made from commit 49323e1, whose flow adds the leakage
+recovery stage. Its block was signed off on the main build: sign-off run 11 (`make signoff
 SIGNOFF_FLAGS=--record` on commit 49323e1) ended in SIGNOFF PASS with 28 checks passed, none failed and no row in signoff/pending, and the
 project's checks, the idle share at SS, TT and FF among them, passed
 (runs/signoff.rst, section 11; runs/leakage_recovery.rst). On the main build
@@ -22,8 +22,9 @@ the recovery stage's setup round ran under commit b25e96e, whose setup round
 is the same, its hold round, swaps and reports ran by hand with commit
 49323e1's script, and the stage's stamp was set by hand. The release run
 (`make signoff` from a clean checkout with an empty build folder, then
-`signoff run --release`) has not been made for release 1.2, so release 1.2
-is signed off on the main build only (runs/release.rst, section 1).
+`signoff run --release`) has not been made for release 1.2, so it is not
+released yet and stands on the main build's sign-off only (runs/release.rst,
+section 1).
 
 Release 1.1 (commit 06132d0) stays buildable and signed off: both release
 runs gave SIGNOFF PASS (runs/release.rst, section 2). Its block misses the
