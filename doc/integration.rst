@@ -392,7 +392,7 @@ FF      53.26 mW         44.92 mW         30.65 mW         2.34 mW          7.64
 Of the sign-off totals, 16.0 mW is the 2.0 mW that sign-off adds to each
 SRAM. Leakage of the standard cells is 0.44 mW at SS, 0.05 mW at TT and
 0.03 mW at FF at full load, and the clock trunk draws 1.30 mW at SS, 1.57 mW
-at TT and 2.11 mW at FF at idle as at full load (runs/leakage_recovery.rst).
+at TT and 2.11 mW at FF at idle as at full load (run record *Leakage recovery of the crsic block*).
 The static IR drop of each rail with its share of the chip's 2% is listed
 below.
 

@@ -81,7 +81,7 @@ after detailed routing found no net or pin violation, so no repair round ran.
 5. ECO on the routed block
 --------------------------
 
-The first sign-off run (runs/signoff.rst, section 1) left clock-pin slew,
+The first sign-off run (run record *Sign-off runs of the crsic block*, section 1) left clock-pin slew,
 port skew, hold on the SRAM ea0 inputs and six unbuffered scan outputs.
 flow/eco.tcl fixes them on the routed block, with the block extracted by
 OpenRCX and timed at TT, SS and FF in one session. That timer read the
@@ -115,7 +115,7 @@ timer on the extracted block.
 
 The second round of attempt 5 found 34 late registers behind tree buffers
 that the ECO does not touch, and padded no early one. Its block went to
-sign-off (runs/signoff.rst, section 2) and failed the deck: the router of
+sign-off (run record *Sign-off runs of the crsic block*, section 2) and failed the deck: the router of
 the ECO session counted no violation, but sign-off found thousands of
 minimum-area and corner-spacing violations on M2 to M6 and six M2 shapes
 missing from the GDS. The cause was not found; the flow's own routing

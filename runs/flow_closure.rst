@@ -331,6 +331,6 @@ Setup WNS, SS / TT / FF     +8.62 / +105.59 /   +8.62 / +105.59 /
                             +153.25 ps          +153.42 ps
 ==========================  ==================  ==================
 
-The block was then signed off on the main build (runs/signoff.rst,
+The block was then signed off on the main build (run record *Sign-off runs of the crsic block*,
 section 10) and built again from an empty build folder for release 1.1
-(runs/release.rst).
+(run record *Releases of the crsic block*).

@@ -102,7 +102,7 @@ which the swaps leave valid.
 The 5 ps setup margin covers the difference between the step's timer and
 sign-off: the step read the ECO block at +8.6 ps at SS, as sign-off run 10
 did, and the ECO's Vt round on the same extraction matched sign-off to
-0.1 ps (runs/flow_closure.rst, section 11). The 6 ps hold floor at FF is
+0.1 ps (run record *Closure run of the crsic block on the fixed outline*, section 11). The 6 ps hold floor at FF is
 the margin for timing the block flat at a top (`signoff help closing`).
 
 Two faults were found on the main build and fixed before the stage ran in
@@ -157,7 +157,7 @@ Which paths they serve was not read.
 3. Before and after
 -------------------
 
-The block after the step was signed off by sign-off run 11 (runs/signoff.rst,
+The block after the step was signed off by sign-off run 11 (run record *Sign-off runs of the crsic block*,
 section 11), and its project checks and breakdown ran in the same `make
 signoff`. The figures below set that block against the release 1.1 block
 of section 1 (sign-off run 10 for timing and clocks). Power is that of the

@@ -2,7 +2,7 @@ Releases of the crsic block
 ===========================
 
 Release 1.2 is to be made from commit 49323e1. It adds the leakage recovery stage between
-the ECO and the final stage (runs/leakage_recovery.rst), judges the idle
+the ECO and the final stage (run record *Leakage recovery of the crsic block*), judges the idle
 share at SS, TT and FF, and measures sign-off's power and IR drop at SS and
 FF as well as at TT. Releases 1.1 and 1.0 are described below it.
 
@@ -10,7 +10,7 @@ FF as well as at TT. Releases 1.1 and 1.0 are described below it.
 --------------
 
 The block of commit 49323e1 was signed off on the main build by sign-off
-run 11 (runs/signoff.rst, section 11), SIGNOFF PASS with 28 checks passed,
+run 11 (run record *Sign-off runs of the crsic block*, section 11), SIGNOFF PASS with 28 checks passed,
 and the project's checks passed. On that build the recovery stage's setup
 round ran under commit b25e96e, whose setup round is the same, and its hold
 round, swaps and reports ran by hand before the stage's stamp was set. The
@@ -28,7 +28,7 @@ sign-off until its release run gives both verdicts.
 
 Release 1.1 is commit 06132d0. It differs from release 1.0 only in the
 ECO's second round, which also slows the registers of short paths to leave
-hold margin at FF (runs/flow_closure.rst, section 11). It was built and
+hold margin at FF (run record *Closure run of the crsic block on the fixed outline*, section 11). It was built and
 judged from a clean checkout of that commit with an empty build folder on
 this machine, on twelve threads, by one `make signoff
 SIGNOFF_FLAGS=--record` (14:13 to 17:00 UTC on 2026-12-23, with CI and
@@ -61,7 +61,7 @@ by sign-off run 10, which passed it. Record is not applicable in the make,
 which wrote the record, and passed in the `--release` run against it. The
 runs/signoff.csv that the make wrote equals the one of sign-off run 10. The ECO's hold step chose the same 71 swaps as on
 the main build, and every figure of the release run equals those of
-sign-off run 10 (runs/signoff.rst, section 10).
+sign-off run 10 (run record *Sign-off runs of the crsic block*, section 10).
 
 2.2 Figures
 ~~~~~~~~~~~
@@ -137,6 +137,6 @@ Run                               Verdict
 
 Record compared the run's figures with the runs/signoff.csv of commit
 737dddb, which still held run 5's figures, and passed. Every figure of that
-release run equals those of sign-off run 9 (runs/signoff.rst, section 9):
+release run equals those of sign-off run 9 (run record *Sign-off runs of the crsic block*, section 9):
 setup +8.6 / +105.7 / +153.2 ps and hold +6.9 / +6.1 / +0.7 ps at SS / TT /
 FF, with the other figures as in release 1.1.

@@ -14,7 +14,7 @@ through the flow and sign-off.
 --------------------
 
 The table below gives the verification figures that the first complete
-sign-off run (runs/signoff.rst, section 1) measured on the frozen RTL.
+sign-off run (run record *Sign-off runs of the crsic block*, section 1) measured on the frozen RTL.
 
 =================================  ===============  ==============
 Item                               Result           Bar
@@ -30,5 +30,5 @@ Equivalence, RTL to netlist        6 of 6 items     every item
 
 No sign-off run gave a reason in the RTL for a change: the misses lie in
 the clock tree, hold on the SRAM inputs, the port buffers after scan
-stitching and the sign-off configuration (runs/signoff.rst). The third run
+stitching and the sign-off configuration (run record *Sign-off runs of the crsic block*). The third run
 caught 27 of 30 mutants with the same RTL.

@@ -59,7 +59,7 @@ simulation, equivalence, LVS and power passed.
 -----------------------
 
 The second run (`make signoff` with the ECO stage of commit 1ccd9d9 feeding
-the final stage) judged the block of ECO attempt 5 (runs/flow_balance.rst,
+the final stage) judged the block of ECO attempt 5 (run record *Balanced clock tree run of the crsic block*,
 section 5). Its verdict was SIGNOFF FAIL, on routing, drc, lvs, slack and
 clocks::
 
@@ -178,7 +178,7 @@ clock nets and four cells sized up for setup::
 Clock-pin slew reached 316.7 ps at TT on 148 pins, port skew 65.3, 69.3 and
 77.5 ps at SS, TT and FF, data slew 0.340 ns at SS on nine pins of one
 24-load net, setup -13.6 ps and hold -67.2 ps at FF (225 endpoints). DRC,
-LVS and routing passed. The causes are in runs/flow_closure.rst, section 10.
+LVS and routing passed. The causes are in run record *Closure run of the crsic block on the fixed outline*, section 10.
 The project checks of that make were stopped: flow/eco.tcl was edited while
 it ran, and its checks began the ECO stage again.
 
@@ -258,7 +258,7 @@ are in the README and in the integration notes, section 12.
 
 The tenth run (`make signoff SIGNOFF_FLAGS=--record` on commit 06132d0, main
 build) judged the block whose ECO second round also slowed the registers of
-short paths (runs/flow_closure.rst, section 11). The round ran by its own
+short paths (run record *Closure run of the crsic block on the fixed outline*, section 11). The round ran by its own
 command on the main build's first-round database, and the ECO stage's stamp
 was then set by hand. The later stages ran by make, with only documents
 edited in the working copy, so the views' manifest names the commit as
@@ -297,7 +297,7 @@ arcs with at least 20.0 ps of margin).
 
 The eleventh run (`make signoff SIGNOFF_FLAGS=--record` on commit 49323e1,
 main build) judged the block after the leakage recovery stage, whose 17,587
-Vt swaps moved no wire (runs/leakage_recovery.rst, section 2). The stage's
+Vt swaps moved no wire (run record *Leakage recovery of the crsic block*, section 2). The stage's
 stamp was set by hand after its hold round, swaps and reports had run by
 hand, and the final stage, the views and sign-off then ran by make::
 

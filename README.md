@@ -17,19 +17,19 @@ Release 1.2 is to be made from commit 49323e1, whose flow adds the leakage
 recovery stage. Its block was signed off on the main build: sign-off run 11 (`make signoff
 SIGNOFF_FLAGS=--record` on commit 49323e1) ended in SIGNOFF PASS with 28 checks passed, none failed and no row in signoff/pending, and the
 project's checks, the idle share at SS, TT and FF among them, passed
-(runs/signoff.rst, section 11; runs/leakage_recovery.rst). On the main build
+(run record *Sign-off runs of the crsic block*, section 11; run record *Leakage recovery of the crsic block*). On the main build
 the recovery stage's setup round ran under commit b25e96e, whose setup round
 is the same, its hold round, swaps and reports ran by hand with commit
 49323e1's script, and the stage's stamp was set by hand. The release run
 (`make signoff` from a clean checkout with an empty build folder, then
 `signoff run --release`) has not been made for release 1.2, so it is not
-released yet and stands on the main build's sign-off only (runs/release.rst,
+released yet and stands on the main build's sign-off only (run record *Releases of the crsic block*,
 section 1).
 
 Release 1.1 (commit 06132d0) stays buildable and signed off: both release
-runs gave SIGNOFF PASS (runs/release.rst, section 2). Its block misses the
+runs gave SIGNOFF PASS (run record *Releases of the crsic block*, section 2). Its block misses the
 idle share at SS (13.92%), which the specification now holds at every
-corner. The RTL is frozen at commit f9702b0 (runs/rtl_freeze.rst). Figures
+corner. The RTL is frozen at commit f9702b0 (run record *RTL freeze of the crsic block*). Figures
 that rest on the typical-only SRAM model are estimates.
 
 The specification's targets and the figures of the release 1.2 block are
@@ -66,7 +66,7 @@ listed below. SS, TT and FF figures are given in that order.
 | Router and deck violations (13) | none | 0 and 0 | sign-off run 11 |
 | LVS (13) | every item | 7 of 7 | sign-off run 11 |
 | Bench, coverage, mutants (13) | every run passes; 90% of lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 11 |
-| CI time | about 20 minutes | 13 min 42 s for .ci/run on commit fec045a, beside a release build | runs/ci_time.rst |
+| CI time | about 20 minutes | 13 min 42 s for .ci/run on commit fec045a, beside a release build | run record *Time of the CI run* |
 
 The numbers in parentheses are the sections of the specification. Power and
 IR drop at SS and FF come from sign-off's own power and ir checks run at
@@ -80,7 +80,7 @@ routed netlist once and reads every corner on that activity.
 Closed: the specification and its review table (doc/), the bit-exact model
 and its vectors, the full RTL at three tracked cells (frozen at f9702b0), the
 self-checking bench, coverage and mutants at their bars, the delayed
-crossings, the SYMBOLS wrap and the sequencer guard (runs/verification.rst),
+crossings, the SYMBOLS wrap and the sequencer guard (run record *Verification runs outside sign-off*),
 scan insertion with a buffer at every scan port, the outline fixed at the
 freeze figures with the spare gates, the clock tree with every SRAM clocked
 ahead of the registers, routing on M2 to M7, the ECO stage (two rounds, no
@@ -94,7 +94,7 @@ Open: the release run of release 1.2 from a clean checkout, and
 6.2 ps of margin in the block, just above the 6 ps floor that leaves room
 for the 4 to 6 ps by which hold inside a top can read worse than in the
 block alone (`signoff help closing`); the top should still time the block
-flat with its netlist and SPEF (doc/integration.rst, section 11). The clock
+flat with its netlist and SPEF (*CRSIC Integration Notes*, section 11). The clock
 network keeps its LVT and SLVT cells, which leak 0.15 mW at SS.
 
 ## Layout of the repository
@@ -123,12 +123,12 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it at four threads; 8 min 25 s on commit 1373c05, runs/ci_time.rst): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
+| `make ci` | the test command (`.ci/run` calls it at four threads; 8 min 25 s on commit 1373c05, run record *Time of the CI run*): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make leakage`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block in two rounds (edits with every wire redrawn, then Vt swaps alone for setup and for hold at FF), `leakage` swaps cells with setup slack to slower Vt flavours, and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist with and without physical cells, SPEF and Liberty at SS, TT and FF, and a stand-alone SDC per mode and corner, each read back; `make views-bad` shows each view check failing on a wrong view; `make views-arcs` reads the models' port arcs against the block shares, `make views-arcs-bad` fails on a hand-written model |
 | `make checks` | the project's own checks on the final netlist and database, each with its bad companion |
 | `make power-breakdown` | power of every cell by class, Vt flavour and unit over the idle-power check's windows, after `make check-idle-power` |
 | `make signoff-corners` | sign-off's power and ir checks at SS and FF, each in a run of its own (part of `make signoff`) |
-| `make bench-long` | bench runs outside CI: crossings with a late-resolving synchroniser model, the SYMBOLS wrap past 65,536, the sequencer guard monitor, each with its bad companion (runs/verification.rst) |
+| `make bench-long` | bench runs outside CI: crossings with a late-resolving synchroniser model, the SYMBOLS wrap past 65,536, the sequencer guard monitor, each with its bad companion (run record *Verification runs outside sign-off*) |
 | `make signoff` | every result from a clean checkout to GDS, the full sign-off run, the project's own checks, the power breakdown and sign-off's power and IR drop at SS and FF (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `python3 model/gen_vectors.py` | regenerates tests/cases from the model |
