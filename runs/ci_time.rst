@@ -69,3 +69,21 @@ folder, passed in 13 minutes 42 seconds (wall clock) while the release
 build of commit 06132d0 ran the ECO's detailed route on twelve threads
 beside it. Its early sign-off ended in SIGNOFF PARTIAL with every check
 that it ran passing.
+
+
+6. Run on the records of release 1.2
+------------------------------------
+
+.ci/run on a fresh clone of commit a76a204, with an empty HOME and build
+folder, passed in 11 minutes 18 seconds (wall clock) while the release
+build of commit 3048eee ran synthesis on twelve threads beside it. The two
+commits differ in documents only. The sign-off bench items ended as below,
+and the early sign-off in SIGNOFF PARTIAL with every check that it ran
+passing.
+
+::
+
+    PASS  bench        15 of 15 items passed, 435 s
+    PASS  coverage     3 of 3 items passed, 445 s
+    PASS  mutants      2 of 2 items passed, 544 s
+    PASS  sdc          21 of 21 items passed, 67 s

@@ -66,7 +66,7 @@ listed below. SS, TT and FF figures are given in that order.
 | Router and deck violations (13) | none | 0 and 0 | sign-off run 11 |
 | LVS (13) | every item | 7 of 7 | sign-off run 11 |
 | Bench, coverage, mutants (13) | every run passes; 90% of lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | sign-off run 11 |
-| CI time | about 20 minutes | 13 min 42 s for .ci/run on commit fec045a, beside a release build | run record *Time of the CI run* |
+| CI time | about 20 minutes | 11 min 18 s for .ci/run on commit a76a204, beside a release build | run record *Time of the CI run*, section 6 |
 
 The numbers in parentheses are the sections of the specification. Power and
 IR drop at SS and FF come from sign-off's own power and ir checks run at
