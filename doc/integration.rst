@@ -336,11 +336,12 @@ The views carry the following limits.
 12 Figures per corner
 =====================
 
-The figures below come from sign-off run 11 (``make signoff
-SIGNOFF_FLAGS=--record`` on commit 49323e1, main build), which signed the
-block of release 1.2 off, from its runs of sign-off's power and ir checks at
-SS and FF (``make signoff-corners``), from the project's checks of the same
-make, and from the hand-off views of the same block. The timing figures of
+The figures below come from the release run of release 1.2 (``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 3048eee with an empty
+build folder, then ``signoff run --release``), from its runs of sign-off's
+power and ir checks at SS and FF (``make signoff-corners``), from the
+project's checks of the same make, and from the hand-off views of the same
+block. They equal those of sign-off run 11 on the main build. The timing figures of
 each mode and corner are listed below.
 
 =====  ======  ===============  ===============  ===============  ===============  ==================

@@ -55,6 +55,7 @@ No  Run                                   Stage reached   WNS     TNS       Hold
 42  Commit b25e96e, leakage step          leakage swaps   +5.9    \-        +4.9   \-        \-      \-     leakage_recovery.rst
 43  Commit 49323e1, leakage step          leakage swaps   +5.9    \-        +6.2   \-        \-      \-     leakage_recovery.rst
 44  Commit 49323e1, eleventh sign-off     sign-off        +5.9    0         +6.2   \-        0       9,364  signoff.rst
+45  Commit 3048eee, release run           sign-off        +5.9    0         +6.2   \-        0       9,364  release.rst
 ==  ====================================  ==============  ======  ========  =====  ========  ======  =====  ==================
 
 Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's
@@ -84,4 +85,6 @@ block, read by its own timer at SS and stopped in its first pass, when its
 block check was taking back most of every 500 swaps. Row 42 is the step
 with the cushion, whose hold round at FF stopped the stage at +4.9 ps.
 Row 43 is the same setup round with the mended hold round run by hand, and
-row 44 signed that block off. No release run of commit 49323e1 was made.
+row 44 signed that block off. Row 45 is the release run of commit 3048eee,
+which has the flow of commit 49323e1, from an empty build folder, with the
+same figures.

@@ -116,7 +116,8 @@ stage. It now maps each path pin to its database instance (commit 49323e1).
 The setup round of the run below was made by commit b25e96e, whose setup
 round is the same, and the hold round, the swaps and the reports were run
 by hand with commit 49323e1's script, after which the stage's stamp was set
-by hand. The release build runs the stage by make.
+by hand. In the release run of release 1.2 the stage ran by make from a
+clean checkout, and its logs and swaps equal those below.
 
 The step read, on the main build's ECO block::
 

@@ -1,27 +1,95 @@
 Releases of the crsic block
 ===========================
 
-Release 1.2 is to be made from commit 49323e1. It adds the leakage recovery stage between
-the ECO and the final stage (run record *Leakage recovery of the crsic block*), judges the idle
-share at SS, TT and FF, and measures sign-off's power and IR drop at SS and
-FF as well as at TT. Releases 1.1 and 1.0 are described below it.
+Release 1.2 is commit 3048eee. Its flow is that of commit 49323e1, which
+adds the leakage recovery stage between the ECO and the final stage (run
+record *Leakage recovery of the crsic block*), judges the idle share at SS,
+TT and FF, and measures sign-off's power and IR drop at SS and FF as well as
+at TT. Commit 3048eee differs from 49323e1 in documents only. Releases 1.1
+and 1.0 are described below it.
 
 1. Release 1.2
 --------------
 
-The block of commit 49323e1 was signed off on the main build by sign-off
-run 11 (run record *Sign-off runs of the crsic block*, section 11), SIGNOFF PASS with 28 checks passed,
-and the project's checks passed. On that build the recovery stage's setup
-round ran under commit b25e96e, whose setup round is the same, and its hold
-round, swaps and reports ran by hand before the stage's stamp was set. The
-release run, `make signoff` from a clean checkout of commit 49323e1 with an
-empty build folder and then `signoff run signoff/crsic.toml --release` on
-the same build, has not been made, because a clean build with the new stage
-takes about three hours and fifteen minutes here. Release runs of commits
-1169803 and b25e96e were started and stopped, the first during placement
-when the stage's block check was changed, the second during detailed
-routing once its hold round was found to stop the stage. Release 1.2 therefore stands on the main build's
-sign-off until its release run gives both verdicts.
+Release 1.2 was built and judged from a clean checkout of commit 3048eee
+with an empty build folder on this machine, on twelve threads, by one `make
+signoff SIGNOFF_FLAGS=--record` (03:09 to 06:43 UTC on 2026-12-24, with CI
+beside it for its first eleven minutes), which ran every stage from
+synthesis to the hand-off views, the sign-off command, the project checks,
+the power breakdown and sign-off's power and ir checks at SS and FF, and
+then by `signoff run signoff/crsic.toml --release` on the same checkout and
+build (06:43 to 07:01 UTC). The checkout stood beside the locked limits and
+bench, so both runs compared them. The views' manifest names the database
+and commit ``3048eee12811``.
+
+1.1 Verdicts
+~~~~~~~~~~~~
+
+The verdicts of the runs are listed below.
+
+=================================  ==========================================================
+Run                                Verdict
+=================================  ==========================================================
+`make signoff`, sign-off command   SIGNOFF PASS crsic: 28 passed; not applicable: frozen,
+                                   antenna, rebuilt, levels, faults, record
+`make signoff`, SS and FF runs     SIGNOFF PARTIAL crsic_ss and crsic_ff (--only power,ir),
+                                   power and ir passed in each
+`make signoff`, project checks     all pass: gating 98.7%, SLVT 3.6%, scan shift, four-state
+                                   power-up, idle power 10.55% at SS, Liberty arcs, each bad
+                                   companion failing as it should (make exit status 0)
+`signoff run --release`            SIGNOFF PASS crsic: 29 passed; not applicable: frozen,
+                                   antenna, rebuilt, levels, faults
+=================================  ==========================================================
+
+Record is not applicable in the make, which wrote the record, and passed in
+the `--release` run against it (21 of 21 items). The runs/signoff.csv that
+the make wrote equals the committed one of sign-off run 11. The leakage
+stage ran under make and chose the same 17,587 swaps as on the main build,
+where parts of it ran by hand. Its logs, the netlist, the LEF and the three
+timing models are identical to the main build's, and every figure of the
+release run equals those of sign-off run 11 (run record *Sign-off runs of
+the crsic block*, section 11).
+
+1.2 Figures
+~~~~~~~~~~~
+
+The main figures of the release run are listed below. The per-corner tables
+are in the integration notes, section 12.
+
+=========================================  ==================================
+Figure                                     Release run
+=========================================  ==================================
+Setup WNS, SS / TT / FF                    +5.9 / +104.3 / +155.5 ps
+Hold WNS, SS / TT / FF                     +13.2 / +12.8 / +6.2 ps
+Port-register skew, SS / TT / FF           42.0 / 29.4 / 29.0 ps (at most 47.05)
+Register clock-pin slew, TT                35.1 ps (at most 60)
+Cells after synthesis, placed              53,879, 64,212
+Standard-cell area                         9,363.9 um2
+Power at full load, SS / TT / FF           43.72 / 47.09 / 53.26 mW
+Static IR drop, VDD, SS / TT / FF          1.37 / 1.32 / 1.41%
+Static IR drop, VSS, SS / TT / FF          0.54 / 0.52 / 0.56%
+Idle share, SS / TT / FF                   10.55 / 7.65 / 7.64% (at most 12)
+SLVT, LVT, RVT share                       3.6, 14.5, 81.8%
+DRC, LVS                                   0 violations, 7 of 7
+Latency, throughput                        1,898 cycles, 1,896 cycles a symbol
+=========================================  ==================================
+
+Sign-off's power includes 27.83 mW of the SRAM model at each corner, which
+is an estimate. The hand-off views are those of section 2.3, written from
+this block.
+
+1.3 What stays open
+~~~~~~~~~~~~~~~~~~~
+
+Nothing is pending at sign-off. Hold at FF has 6.2 ps of margin inside the
+block, just above the 6 ps floor for flat timing at the top, and the top
+should time the block flat with its netlist and SPEF. The SRAM leads on the
+register mean are 23.4 to 43.6 ps at SS and 31.0 to 44.3 ps at FF, under the
+50 ps of the clock plan, with hold at the macro inputs met. The clock
+network keeps its LVT and SLVT cells, and 39 dummy loads of the clock tree
+were swapped to RVT by the recovery stage (run record *Leakage recovery of
+the crsic block*, section 2). The SRAM has only a typical model.
+
 
 2. Release 1.1
 --------------
