@@ -31,7 +31,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS)
 .PHONY: all synth floorplan gpl place cts route eco leakage eco-report final views views-bad image image-route clock-report clock-report-bad clock-tree-report-bad ci ci-flow check-placed check-placed-bad early \
         check-floorplan check-floorplan-bad checks check-xcheck check-xcheck-bad check-gating check-gating-bad \
         check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad check-idle-power check-idle-power-bad \
-        signoff signoff-corners power-breakdown bench bench-long bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad clean FORCE
+        signoff signoff-corners power-breakdown bench bench-long bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad bench-reset-edge-bad clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -431,7 +431,7 @@ BENCH_DIR ?= $(CURDIR)/build/bench
 BENCH_RUN  = BENCH_BUILD=$(BENCH_DIR) tb/run_bench.sh
 CDC_SEEDS  = 1 2 3 4 5 6 7 8 9 10 11 12
 
-bench-long: bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad
+bench-long: bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad bench-reset-edge-bad
 
 bench-jitter:
 	$(BENCH_RUN) --jitter --seeds "$(CDC_SEEDS)" registers core_reset apb_reset apply_race framing workload
@@ -448,6 +448,9 @@ bench-guard:
 
 bench-guard-bad:
 	$(BENCH_RUN) --guard --patch tests/cases/sequencer_early_backward.patch --expect-fail registers
+
+bench-reset-edge-bad:
+	$(BENCH_RUN) --patch tests/cases/reset_ports_with_logic.patch --expect-fail reset_edge
 
 # -----------------------------------------------------------------------------
 # Project checks on the final netlist and database

@@ -42,7 +42,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apply_race"
+      "+test=apply_race",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -363,9 +363,10 @@ Clock          Period    Setup uncertainty    Hold uncertainty  Pin       Shift 
 =============  ========  ===================  ================  ========  =================
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF, each with extracted
-parasitics and 5% OCV on cells and nets. The SRAM has only a typical view and
-is derated by 10%, so its figures are estimates. The modes are ``func`` and
-``shift`` (both clocks at 10 ns, ``scan_en`` = 1).
+parasitics and 5% OCV on cells and nets. The SRAM has only a typical view, so
+its delays and its setup and hold checks are derated by 10% and its figures
+are estimates. The modes are ``func`` and ``shift`` (both clocks at 10 ns,
+``scan_en`` = 1).
 
 7.2 Smoother loop
 -----------------
@@ -485,10 +486,15 @@ taken one cycle late at random, never twice in a row (run record
 ========
 
 Each domain has an active-low reset input (``rst_n``, ``apb_rst_n``).
-``crsic_reset_sync`` passes both the assertion and the release through two
-flops of the domain's clock, so the internal reset is a registered,
-active-high signal. No flop has an asynchronous reset, because ASAP7's scan
-flops have none.
+``crsic_reset_sync`` passes both the assertion and the release through three
+flops of the domain's clock, and the third gives the internal reset, a
+registered active-high signal. The flops that let a port accept a transfer
+(``s_axis_tready``, and ``apb_pready`` with PSLVERR and the decoded write
+select) take their reset from the second flop, one edge ahead of the logic
+behind them. A port is therefore 0 at every edge where that logic takes its
+reset, and a transfer that completes at the edge before is taken by running
+logic. No flop has an asynchronous reset, because ASAP7's scan flops have
+none.
 
 Only control state is reset (valids, state machines, counters, flags, pointers
 and port outputs that must be low). Datapath registers have no reset and hold

@@ -25,9 +25,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has only a typical view.
+# The SRAM has only a typical view, so its delays and its setup and hold
+# checks are all derated by 10%. A -cell_delay derate leaves the checks alone.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # -----------------------------------------------------------------------------
 # Drivers and loads

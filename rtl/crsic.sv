@@ -64,19 +64,23 @@ module crsic
   // Resets
   // -----------------------------------------------------------------------------
 
+  logic port_reset;
   logic reset;
+  logic apb_port_reset;
   logic apb_reset;
 
   crsic_reset_sync u_reset_sync_clk (
-    .clk      (clk),
-    .rst_n_in (rst_n),
-    .reset    (reset)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .port_reset (port_reset),
+    .reset      (reset)
   );
 
   crsic_reset_sync u_reset_sync_apb (
-    .clk      (apb_clk),
-    .rst_n_in (apb_rst_n),
-    .reset    (apb_reset)
+    .clk        (apb_clk),
+    .rst_n_in   (apb_rst_n),
+    .port_reset (apb_port_reset),
+    .reset      (apb_reset)
   );
 
   // -----------------------------------------------------------------------------
@@ -161,6 +165,7 @@ module crsic
     .NUM_CELLS (NUM_CELLS)
   ) u_apb_regs (
     .apb_clk          (apb_clk),
+    .apb_port_reset   (apb_port_reset),
     .apb_reset        (apb_reset),
     .apb_paddr        (apb_paddr),
     .apb_psel         (apb_psel),
@@ -219,6 +224,7 @@ module crsic
 
   crsic_ingest u_ingest (
     .clk                (clk),
+    .port_reset         (port_reset),
     .reset              (reset),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tuser       (s_axis_tuser),

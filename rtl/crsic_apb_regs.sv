@@ -6,6 +6,7 @@ module crsic_apb_regs import crsic_pkg::*; #(
   parameter int NUM_CELLS = 4
 ) (
   input  logic                 apb_clk,
+  input  logic                 apb_port_reset,
   input  logic                 apb_reset,
   input  logic [11:0]          apb_paddr,
   input  logic                 apb_psel,
@@ -125,7 +126,7 @@ module crsic_apb_regs import crsic_pkg::*; #(
   assign write_done = write_select & {REG_COUNT{complete}};
 
   always_ff @(posedge apb_clk) begin
-    if (apb_reset) begin
+    if (apb_port_reset) begin
       apb_pready   <= 1'b0;
       apb_pslverr  <= 1'b0;
       write_select <= '0;

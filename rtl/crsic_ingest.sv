@@ -4,6 +4,7 @@
 
 module crsic_ingest import crsic_pkg::*; (
   input  logic                 clk,
+  input  logic                 port_reset,
   input  logic                 reset,
   input  logic [119:0]         s_axis_tdata,
   input  logic [7:0]           s_axis_tuser,
@@ -168,7 +169,7 @@ module crsic_ingest import crsic_pkg::*; (
   // Both candidates depend on state only, so the late TVALID and TLAST reach
   // the flop through one gate and a mux.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       s_axis_tready <= 1'b0;
     end else if (accept) begin
       s_axis_tready <= !s_axis_tlast | ready_after_last;

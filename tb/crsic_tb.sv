@@ -476,6 +476,47 @@ module crsic_tb;
       fail("apb_pready high outside an access phase");
   end
 
+  // Transfers at a logic reset edge. The port flops may reset one edge ahead
+  // of the logic, so the checks probe the logic resets inside the design.
+  int core_fall_edges   = 0;
+  int core_logic_edge   = 0;
+  bit core_rst_n_before = 1'b0;
+  int apb_fall_edges    = 0;
+  int apb_logic_edge    = 0;
+  bit apb_rst_n_before  = 1'b0;
+
+  always @(posedge clk) begin : ingest_reset_check
+    if (!rst_n && core_rst_n_before) begin
+      core_fall_edges = 0;
+      core_logic_edge = 0;
+    end
+    core_fall_edges++;
+    core_rst_n_before = rst_n;
+    if (dut.u_ingest.reset && core_logic_edge == 0)
+      core_logic_edge = core_fall_edges;
+    if (s_axis_tvalid && s_axis_tready && dut.u_ingest.reset)
+      fail($sformatf("s_axis beat transferred at clk edge %0d after the fall of rst_n, with the ingest logic in reset",
+                     core_fall_edges));
+  end
+
+  function automatic string access_name(input bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  always @(posedge apb_clk) begin : register_reset_check
+    if (!apb_rst_n && apb_rst_n_before) begin
+      apb_fall_edges = 0;
+      apb_logic_edge = 0;
+    end
+    apb_fall_edges++;
+    apb_rst_n_before = apb_rst_n;
+    if (dut.u_apb_regs.apb_reset && apb_logic_edge == 0)
+      apb_logic_edge = apb_fall_edges;
+    if (apb_psel && apb_penable && apb_pready && dut.u_apb_regs.apb_reset)
+      fail($sformatf("APB %s of 0x%03h completed at apb_clk edge %0d after the fall of apb_rst_n, with the register logic in reset",
+                     access_name(apb_pwrite), apb_paddr, apb_fall_edges));
+  end
+
   // ---------------------------------------------------------------------------
   // Ingest driver
   // ---------------------------------------------------------------------------
@@ -856,9 +897,10 @@ module crsic_tb;
   bit          apb_busy = 1'b0;
 
   // Signals change on the falling edge of apb_clk. With aligned set the caller
-  // is already at a falling edge and the setup phase starts there.
+  // is already at a falling edge and the setup phase starts there. With
+  // through_reset set the access keeps waiting while apb_rst_n is low.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            input bit aligned = 1'b0);
+                            input bit aligned = 1'b0, input bit through_reset = 1'b0);
     int waited;
     if (apb_busy)
       fatal("two APB accesses at once");
@@ -881,7 +923,7 @@ module crsic_tb;
         apb_completed = 1'b1;
         break;
       end
-      if (!apb_rst_n)
+      if (!apb_rst_n && !through_reset)
         break;
       waited++;
       if (waited > 16) begin
@@ -1865,6 +1907,166 @@ module crsic_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: transfers at the reset edges
+  // ---------------------------------------------------------------------------
+
+  localparam int          RESET_EDGE_LOW   = 8;
+  localparam logic [31:0] RESET_EDGE_SWEEP = 32'h0000_0304;
+
+  bit  edge_access_before;
+  int  edge_access_done;
+
+  // apb_rst_n falls between two edges and stays low for RESET_EDGE_LOW cycles.
+  // The access phase ends at edge access_edge after the fall, or waits
+  // through the reset.
+  task automatic access_at_reset_edge(input bit write, input logic [11:0] address,
+                                      input logic [31:0] data, input int access_edge);
+    real  fall_time;
+    logic released;
+
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    fall_time = $realtime;
+    released  = 1'b0;
+    fork
+      begin
+        repeat (RESET_EDGE_LOW) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+        released  = 1'b1;
+      end
+    join_none
+    repeat (access_edge - 2) @(negedge apb_clk);
+    apb_access(write, address, data, 1'b1, 1'b1);
+    edge_access_before = apb_completed && !released;
+    edge_access_done   = $rtoi((apb_complete_time - fall_time) / APB_PERIOD_NS + 1.0);
+    wait (released);
+    wait_apb_cycles(4);
+    symbols_counted = 0;
+    if (!apb_completed)
+      fail($sformatf("reset edge: APB %s of 0x%03h with its access phase at apb_clk edge %0d never completed",
+                     access_name(write), address, access_edge));
+    else if (apb_error)
+      fail($sformatf("reset edge: APB %s of 0x%03h completed at apb_clk edge %0d with PSLVERR",
+                     access_name(write), address, edge_access_done));
+  endtask
+
+  // The configuration before the APPLY has ENABLE = 0, so a lost APPLY shows
+  // as a packet that is discarded instead of processed.
+  task automatic expect_apply_used(input int seq, input string what);
+    longint limit;
+    wait_ingest_idle();
+    limit = cycle + 4000;
+    while (sym_beats[seq][GRID] == 0 && sym_beats[seq][EST] == 0 && cycle < limit)
+      @(posedge clk);
+    if (sym_beats[seq][GRID] == 0 && sym_beats[seq][EST] == 0) begin
+      fail($sformatf("reset edge: APPLY completed without PSLVERR at apb_clk edge %0d (%s), but the next packet was discarded under the old configuration",
+                     edge_access_done, what));
+      next_symbol  = '{symbols_expected, symbols_expected};
+      active_cfg   = CFG_DEFAULT;
+      return;
+    end
+    wait_outputs();
+    symbols_counted++;
+    check_symbols({"symbol after an APPLY ", what});
+  endtask
+
+  task automatic test_reset_edge();
+    int          r;
+    int          seq;
+    int          last_beat_edge;
+    int          register_edge;
+    bit          register_edge_swept;
+    logic [7:0]  tuser;
+    logic [31:0] value;
+
+    r = quick_record();
+
+    // Compute reset with the FFT offering a beat in every cycle
+    ensure_config(rec_cfg(r));
+    wait_idle();
+    queue_packet(r, -1, GROUPS, GROUPS - 1, rec_tuser(r), 0);
+    while (ingest_beat < 100)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    last_beat_edge = 0;
+    for (int k = 1; k <= RESET_EDGE_LOW; k++) begin
+      @(posedge clk);
+      if (!s_axis_tvalid)
+        fail($sformatf("reset edge: s_axis_tvalid low at clk edge %0d after the fall of rst_n", k));
+      if (s_axis_tvalid && s_axis_tready)
+        last_beat_edge = k;
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    active_cfg   = CFG_DEFAULT;
+    active_known = 1'b1;
+    $display("reset edge: ingest logic reset at clk edge %0d after the fall of rst_n, last beat taken at edge %0d",
+             core_logic_edge, last_beat_edge);
+    if (last_beat_edge == 0)
+      fail("reset edge: no beat was transferred after the fall of rst_n");
+
+    // Rest of the packet consumed as a new one, then normal traffic
+    wait_ingest_idle();
+    reg_expect(REG_STATUS, 32'h0000_0004, "STATUS.CORE_RESET after the compute reset", 32'h0000_0306);
+    check_errors(1'b0, 1'b0, "packet cut by the compute reset");
+    ensure_config(rec_cfg(r));
+    void'(send_record(r));
+    wait_outputs();
+    symbols_counted++;
+    check_symbols("symbol after the compute reset");
+
+    // APPLY with its access phase at each edge around the register reset
+    register_edge_swept = 1'b0;
+    for (int access_edge = 2; access_edge <= 5; access_edge++) begin
+      ensure_config(CFG_DEFAULT);
+      wait_idle();
+      write_shadow(rec_cfg(r));
+      access_at_reset_edge(1'b1, REG_CTRL, 32'h0000_0003, access_edge);
+      register_edge = apb_logic_edge;
+      register_edge_swept |= register_edge == access_edge;
+      $display("reset edge: APPLY with its access phase at apb_clk edge %0d completed at edge %0d, register logic reset at edge %0d",
+               access_edge, edge_access_done, register_edge);
+
+      // Completed while apb_rst_n was low: the written configuration is used
+      if (edge_access_before) begin
+        check_register_defaults("registers after an APPLY completed while apb_rst_n was low");
+        active_cfg = rec_cfg(r);
+        expect_apply_used(send_record(r), "while apb_rst_n was low");
+        continue;
+      end
+
+      // Held through the reset: the reset shadow with ENABLE = 1 is used,
+      // which a non-CRS symbol shows by passing through
+      wait_apply("APPLY held through the register reset");
+      reg_expect(REG_CTRL, 32'h0000_0001, "CTRL after an APPLY held through the register reset");
+      reg_expect(REG_SWEEP, RESET_SWEEP, "SWEEP after an APPLY held through the register reset");
+      active_cfg = CFG_DEFAULT | 1;
+      tuser      = rec_tuser(r);
+      tuser[7:5] = 3'd2;
+      seq = expect_symbol(r, NO_RECORD, tuser, 1'b1);
+      queue_packet(r, seq, GROUPS, GROUPS - 1, tuser, 0);
+      expect_apply_used(seq, "held through the register reset");
+      check_errors(1'b0, 1'b1, "non-CRS symbol after the register reset");
+    end
+    if (!register_edge_swept)
+      fail("reset edge: no APPLY had its access phase at the register logic reset edge");
+
+    // Read with its access phase at each edge around the register reset
+    for (int access_edge = 2; access_edge <= 5; access_edge++) begin
+      reg_write(REG_SWEEP, RESET_EDGE_SWEEP);
+      access_at_reset_edge(1'b0, REG_SWEEP, 32'd0, access_edge);
+      value = edge_access_before ? RESET_EDGE_SWEEP : RESET_SWEEP;
+      if (apb_completed && apb_read_data != value)
+        fail($sformatf("reset edge: read of SWEEP completed at apb_clk edge %0d returned 0x%08h, expected 0x%08h",
+                       edge_access_done, apb_read_data, value));
+      $display("reset edge: read with its access phase at apb_clk edge %0d completed at edge %0d, data 0x%08h",
+               access_edge, edge_access_done, apb_read_data);
+      reg_expect(REG_SWEEP, RESET_SWEEP, "SWEEP after the register reset");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: SYMBOLS across its wrap
   // ---------------------------------------------------------------------------
 
@@ -1958,6 +2160,7 @@ module crsic_tb;
       "core_reset":   test_core_reset();
       "apb_reset":    test_apb_reset();
       "apply_race":   test_apply_race();
+      "reset_edge":   test_reset_edge();
       "symbols_wrap": test_symbols_wrap();
       default:        fatal($sformatf("unknown test %s", test));
     endcase
