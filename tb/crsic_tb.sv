@@ -438,9 +438,9 @@ module crsic_tb;
   // Reset windows
   // ---------------------------------------------------------------------------
 
-  // The synchronised reset starts 2 to 3 cycles after the input falls and ends
-  // 2 to 3 cycles after it rises, so port flops are certainly low from the
-  // fifth sampling edge after the fall up to the third after the rise.
+  // Port flops are low from the fourth sampling edge after the input falls up
+  // to the third after it rises. This window starts at the fifth, and the
+  // reset-edge monitors below check the exact edges.
   int  core_low_run   = 0;
   int  core_high_run  = 0;
   int  core_low_total = 0;
@@ -476,25 +476,30 @@ module crsic_tb;
       fail("apb_pready high outside an access phase");
   end
 
-  // Transfers at a logic reset edge. The port flops may reset one edge ahead
-  // of the logic, so the checks probe the logic resets inside the design.
+  // Transfers at a logic reset edge. The logic behind a port takes its reset
+  // at the fourth edge after the reset input falls and at every edge up to
+  // the third after it rises. No transfer may complete at those edges.
+  localparam int RESET_LOGIC_EDGE = 4;
+
   int core_fall_edges   = 0;
-  int core_logic_edge   = 0;
+  int core_low_edges    = 0;
   bit core_rst_n_before = 1'b0;
   int apb_fall_edges    = 0;
-  int apb_logic_edge    = 0;
+  int apb_low_edges     = 0;
   bit apb_rst_n_before  = 1'b0;
 
+  function automatic bit logic_in_reset(input int edge_number, input int low_edges);
+    return edge_number >= RESET_LOGIC_EDGE && edge_number <= low_edges + RESET_LOGIC_EDGE - 1;
+  endfunction
+
   always @(posedge clk) begin : ingest_reset_check
-    if (!rst_n && core_rst_n_before) begin
+    if (!rst_n && core_rst_n_before)
       core_fall_edges = 0;
-      core_logic_edge = 0;
-    end
     core_fall_edges++;
+    if (!rst_n)
+      core_low_edges = core_fall_edges;
     core_rst_n_before = rst_n;
-    if (dut.u_ingest.reset && core_logic_edge == 0)
-      core_logic_edge = core_fall_edges;
-    if (s_axis_tvalid && s_axis_tready && dut.u_ingest.reset)
+    if (s_axis_tvalid && s_axis_tready && logic_in_reset(core_fall_edges, core_low_edges))
       fail($sformatf("s_axis beat transferred at clk edge %0d after the fall of rst_n, with the ingest logic in reset",
                      core_fall_edges));
   end
@@ -504,15 +509,13 @@ module crsic_tb;
   endfunction
 
   always @(posedge apb_clk) begin : register_reset_check
-    if (!apb_rst_n && apb_rst_n_before) begin
+    if (!apb_rst_n && apb_rst_n_before)
       apb_fall_edges = 0;
-      apb_logic_edge = 0;
-    end
     apb_fall_edges++;
+    if (!apb_rst_n)
+      apb_low_edges = apb_fall_edges;
     apb_rst_n_before = apb_rst_n;
-    if (dut.u_apb_regs.apb_reset && apb_logic_edge == 0)
-      apb_logic_edge = apb_fall_edges;
-    if (apb_psel && apb_penable && apb_pready && dut.u_apb_regs.apb_reset)
+    if (apb_psel && apb_penable && apb_pready && logic_in_reset(apb_fall_edges, apb_low_edges))
       fail($sformatf("APB %s of 0x%03h completed at apb_clk edge %0d after the fall of apb_rst_n, with the register logic in reset",
                      access_name(apb_pwrite), apb_paddr, apb_fall_edges));
   end
@@ -1974,8 +1977,6 @@ module crsic_tb;
     int          r;
     int          seq;
     int          last_beat_edge;
-    int          register_edge;
-    bit          register_edge_swept;
     logic [7:0]  tuser;
     logic [31:0] value;
 
@@ -2001,8 +2002,7 @@ module crsic_tb;
     rst_n = 1'b1;
     active_cfg   = CFG_DEFAULT;
     active_known = 1'b1;
-    $display("reset edge: ingest logic reset at clk edge %0d after the fall of rst_n, last beat taken at edge %0d",
-             core_logic_edge, last_beat_edge);
+    $display("reset edge: last beat taken at clk edge %0d after the fall of rst_n", last_beat_edge);
     if (last_beat_edge == 0)
       fail("reset edge: no beat was transferred after the fall of rst_n");
 
@@ -2017,16 +2017,13 @@ module crsic_tb;
     check_symbols("symbol after the compute reset");
 
     // APPLY with its access phase at each edge around the register reset
-    register_edge_swept = 1'b0;
     for (int access_edge = 2; access_edge <= 5; access_edge++) begin
       ensure_config(CFG_DEFAULT);
       wait_idle();
       write_shadow(rec_cfg(r));
       access_at_reset_edge(1'b1, REG_CTRL, 32'h0000_0003, access_edge);
-      register_edge = apb_logic_edge;
-      register_edge_swept |= register_edge == access_edge;
-      $display("reset edge: APPLY with its access phase at apb_clk edge %0d completed at edge %0d, register logic reset at edge %0d",
-               access_edge, edge_access_done, register_edge);
+      $display("reset edge: APPLY with its access phase at apb_clk edge %0d completed at edge %0d",
+               access_edge, edge_access_done);
 
       // Completed while apb_rst_n was low: the written configuration is used
       if (edge_access_before) begin
@@ -2049,8 +2046,6 @@ module crsic_tb;
       expect_apply_used(seq, "held through the register reset");
       check_errors(1'b0, 1'b1, "non-CRS symbol after the register reset");
     end
-    if (!register_edge_swept)
-      fail("reset edge: no APPLY had its access phase at the register logic reset edge");
 
     // Read with its access phase at each edge around the register reset
     for (int access_edge = 2; access_edge <= 5; access_edge++) begin
