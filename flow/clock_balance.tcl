@@ -403,9 +403,11 @@ namespace eval ::clock_balance {
   # A leaf buffer that CTS left far from its sinks drives a long wire with a
   # slow edge. Such a buffer, with its dummy loads, goes to the centroid of
   # its sinks, and the legaliser then finds it a site. Where the sinks
-  # spread further than the reach from their centroid, the far half of
-  # them, split across the longer side, takes a copy of the buffer on the
-  # same input.
+  # spread further than the reach from their centroid, they are cut in two
+  # across the longer side of their box, and the far group takes a copy of
+  # the buffer on the same input. The cut is put where the farther of the
+  # two groups' sinks lies nearest its centroid, so that one stray sink is
+  # cut off alone instead of staying with half of the cluster.
   proc centroid {points} {
     set sx 0.0
     set sy 0.0
@@ -482,9 +484,19 @@ namespace eval ::clock_balance {
       set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
       set sorted [lsort -real -index $axis $sinks]
-      set half [expr {[llength $sorted] / 2}]
-      set near [lrange $sorted 0 [expr {$half - 1}]]
-      set far [lrange $sorted $half end]
+      set cut 1
+      set cut_far 1e30
+      for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set first [lrange $sorted 0 [expr {$index - 1}]]
+        set second [lrange $sorted $index end]
+        set spread [expr {max([farthest $first {*}[centroid $first]], [farthest $second {*}[centroid $second]])}]
+        if {$spread < $cut_far} {
+          set cut $index
+          set cut_far $spread
+        }
+      }
+      set near [lrange $sorted 0 [expr {$cut - 1}]]
+      set far [lrange $sorted $cut end]
       set copy_name [unique clksplit]
       set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
       set copy_net [odb::dbNet_create $block [string map {clksplit_ clksplitnet_} $copy_name]]
