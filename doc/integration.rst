@@ -62,9 +62,10 @@ own M8 and M9 across the block between them.
 ``clk`` (941 ps) is the clock of the FFT and the equalizer interfaces, and all
 three stream interfaces are synchronous to it. ``apb_clk`` (5 ns) has no phase
 relation to ``clk``. Both clocks must run while their resets are asserted,
-because all flops in the block have a synchronous reset. The block's
-constraints use the uncertainties below, with 5% OCV on cells and nets and
-10% on the SRAMs.
+because all flops in the block have a synchronous reset. Other periods must
+keep to the limits in the CRSIC Interface, section 1. The block's constraints
+use the uncertainties below, with 5% OCV on cells and nets, and 10% on the
+SRAMs' delays and on their setup and hold checks.
 
 =============  ========  ==========  =========  ===========
 Clock          Period    Setup       Hold       Shift mode
@@ -87,12 +88,13 @@ the hand-off SDC of each corner repeats the mean in its header.
 ========
 
 ``rst_n`` resets the compute domain and ``apb_rst_n`` the APB domain. Both are
-active low and may be asserted asynchronously. Each passes through a two-flop
-synchroniser of its domain, so the internal reset takes effect 2 to 3 cycles
-after the input falls and ends 2 to 3 cycles after it rises. Each input must
-stay low for at least four cycles of its clock while that clock runs, which is
-3.8 ns for ``rst_n`` and 20 ns for ``apb_rst_n``. A shorter pulse may be
-missed. The path from each reset pin to its synchroniser is bounded at 941 ps.
+active low and may be asserted asynchronously. Each passes through a
+three-flop synchroniser of its domain, so the internal reset takes effect at
+the fourth edge of the domain's clock after the input falls, and the logic
+runs again from the fourth edge after it rises. Each input must stay low for
+at least four cycles of its clock while that clock runs, which is 3.8 ns for
+``rst_n`` and 20 ns for ``apb_rst_n``. A shorter pulse may be missed. The
+path from each reset pin to its synchroniser is bounded at 941 ps.
 
 The sequences are listed below. The CRSIC Interface, section 8, gives the full
 behaviour of each reset.
@@ -117,10 +119,9 @@ The output consumers must share ``rst_n``. A compute reset cuts an open output
 packet without TLAST, and a consumer that is not reset with the block would
 join the cut packet to the next one. The FFT should share ``rst_n`` as well.
 If it keeps sending after a compute reset, the rest of its open packet is
-taken as a new packet, which the block discards while ENABLE is 0.
-``s_axis_tready`` rises 2 to 3 cycles after ``rst_n`` rises. An apply that is
-still pending when ``rst_n`` ends is taken after the reset (CRSIC Interface,
-section 9).
+taken as a new packet, which the block discards while ENABLE is 0. An apply
+that is still pending when ``rst_n`` ends is taken after the reset (CRSIC
+Interface, section 9).
 
 
 5 Port timing
@@ -174,15 +175,11 @@ at least 26.2 ps of margin (hold at an input, FF).
 6 Output streams
 ================
 
-Both output streams are fed by one sweep, and each has a buffer of K = 11
-beats (CRSIC Interface, section 3.3). While one stream is stalled, the other
-delivers at most K beats ahead of it and then waits.
-
-The equalizer must accept beats on each output stream without waiting for
-more than 11 beats of progress on the other stream. This is a condition of
-use of the block. A consumer that holds ``m_grid_tready`` low until it has
-seen ``m_est_tlast``, or ``m_est_tready`` low until it has seen
-``m_grid_tlast``, hangs the block.
+Both output streams are fed by one sweep, so one stream can run ahead of the
+other only by a bounded lead. An equalizer whose TREADY on one stream waits
+for progress on the other must keep to the rule on that lead in the CRSIC
+Interface, section 3.3. This is a condition of use of the block, and an
+equalizer that breaks it hangs the block.
 
 
 7 Power
@@ -304,15 +301,18 @@ match every object and give each port the slack of the flow's SDC.
 The views carry the following limits.
 
 * The SRAM has only a typical view, which every corner uses with a 10%
-  derate. Figures of paths to and from the SRAMs are estimates.
+  derate on its delays and on its setup and hold checks. A top that times the
+  block's netlist must derate both, because ``set_timing_derate -cell_delay``
+  leaves the macro's checks unchanged and only ``-cell_check`` derates them.
+  Figures of paths to and from the SRAMs are estimates.
 * The kit's extraction rules hold one RC model, so the three SPEF files are
   the same.
 * The timing models are written from the ``func`` constraints, one corner at
   a time and without input drivers. They carry none of the block's derates,
   since write_timing_model writes the same model with and without them, so
-  the top must derate the ``crsic`` cell as the block is derated (5% on cells
-  and nets, 10% on the SRAMs). The ``shift`` mode has no model and is timed on
-  the netlist with its SPEF and SDC.
+  the top must derate the ``crsic`` cell as the block is derated (section 3).
+  The ``shift`` mode has no model and is timed on the netlist with its SPEF
+  and SDC.
 * The models hold only the late clock-to-output. A top that reads hold from
   them takes the smaller of the rise and fall figures of those tables, which
   is optimistic: at FF, ``m_est_tdata[43]`` has 64.2 ps of margin in the model

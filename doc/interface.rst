@@ -53,6 +53,13 @@ Port                    Dir   Bits         Clock       Function
 All outputs come from flops. The supply pins ``VDD`` and ``VSS`` are straps on
 M8 and M9.
 
+A bound of n cycles counts edges of the named clock and is met by edge n. Edge
+1 is the first such edge after the edge that completes the request or raises
+the event, or after the input changes. The bounds in cycles hold at the rated
+periods. Other periods must keep four ``clk`` periods shorter than one
+``apb_clk`` period and an event round trip (section 7) under 216 ``clk``
+cycles.
+
 
 2 Ingest stream
 ===============
@@ -103,7 +110,8 @@ follows. A symbol ends at TLAST or at its 200th beat, whichever comes first.
   FRAME_ERR is raised.
 - A long packet (no TLAST on beat 199) is processed from its first 200 beats.
   The later beats up to and including TLAST are accepted and dropped, with no
-  limit on their number. FRAME_ERR is raised once.
+  limit on their number. FRAME_ERR is raised once, when beat 199 is accepted
+  without TLAST.
 - A packet with l other than 0 or 4 raises SYMBOL_ERR when its first beat is
   accepted. If it is framed as a symbol, it is stored and its grid leaves
   unchanged, with zero estimates. A short packet with such an l raises both
@@ -152,15 +160,16 @@ packet. Outside packets TVALID is 0.
 The two streams are fed by one sweep, and each has a buffer of K = 11 beats in
 the output unit (an output register and ten entries). A stall on one stream
 does not stop the other stream's buffered beats, and the sweep issues a group
-only while both buffers have room for everything in flight. When one stream is
-stalled, the other therefore delivers at most K beats more than the stalled
-stream has delivered, counted over all beats since the last compute reset, and
-then waits.
+only while both buffers have room for everything in flight. The lead of a
+stream is the number of beats it has delivered beyond the other stream,
+counted since the last compute reset. It never exceeds K. While one stream is
+stalled, the other reaches a lead of K whenever its consumer accepts beats and
+the block has them to send, and then waits.
 
-A consumer may hold either TREADY low for any time. Neither TREADY may wait
-for further progress on the other stream, because the block will not make it.
-A consumer that holds ``m_grid_tready`` low until it has seen ``m_est_tlast``
-hangs the block.
+A consumer may hold either TREADY low for any time. A TREADY that waits for
+progress on the other stream may wait only until that stream leads by K = 11
+beats. A consumer that waits for more, for example one that holds
+``m_grid_tready`` low until it has seen ``m_est_tlast``, hangs the block.
 
 
 4 APB3 port
@@ -186,10 +195,14 @@ All 12 address bits are decoded, so no register has an alias. A refused read
 returns 0. Writes to STATUS do not fail. Reserved bits read 0 and are ignored
 on write.
 
-While ``apb_rst_n`` is in effect PREADY is 0, so an access waits. An access
-phase that is still open when the reset ends sees PREADY rise one cycle later
-and then completes normally. An access whose setup phase falls in the first
-cycle after the reset completes without wait states.
+An access that completes by edge 3 after ``apb_rst_n`` falls acts normally.
+An access whose access phase meets any of edges 4 to r3, where the APB logic
+takes its reset (section 8), waits with PREADY 0 and completes at edge r4.
+PRDATA is reloaded in each cycle of the waiting access phase, the last time at
+edge r3, so such a read returns the reset values, except for BUSY, CORE_RESET
+and PENDING, which show their state at edge r3 (section 8.2). A write in such
+an access is judged at edge r3 and acts at edge r4. An access whose setup
+phase ends at edge r3 or later completes without wait states.
 
 
 5 Registers
@@ -222,6 +235,8 @@ Offset  Register    Bits     Field                            Access  Reset    R
                     [17:16]  PORTS                            RW      0        0 to 2
 0x28    CELL2       [8:0]    ID                               RW      0        0 to 503
                     [17:16]  PORTS                            RW      0        0 to 2
+0x2C    CELL3       [8:0]    ID (four-cell build only)        RW      0        0 to 503
+                    [17:16]  PORTS (four-cell build only)     RW      0        0 to 2
 0x30    SYMBOLS     [15:0]   symbols completed                RO      0        wraps
 ======  ==========  =======  ===============================  ======  =======  ========
 
@@ -235,9 +250,10 @@ apply that includes the new ENABLE.
 
 BUSY is high while a packet is open at ingest, a symbol is stored or being
 processed, or output beats wait to be accepted. It is a synchronised level and
-lags the compute domain by up to three ``apb_clk`` cycles. CORE_RESET is set
-by each compute reset and cleared when the compute domain takes the next
-staging copy. It therefore reads 1 after power-up until the first apply.
+lags the compute domain by up to two ``clk`` cycles and three ``apb_clk``
+cycles. CORE_RESET is set by each compute reset and cleared when the compute
+domain takes the next staging copy. It therefore reads 1 after power-up until
+the first apply.
 FRAME_ERR and SYMBOL_ERR are set by their events and stay set until cleared.
 SYMBOLS counts the symbols whose output sweep has ended, including symbol
 errors, but not dropped or discarded packets. A symbol is counted when its
@@ -250,20 +266,23 @@ run ahead of the last TLAST.
 
 Software writes the shadow registers, then writes CTRL with APPLY = 1. PENDING
 (STATUS[1] and CTRL[1]) is 1 from the edge that completes this write until the
-four-phase handshake with the compute domain has returned to idle. The compute
-domain copies the shadow into its staging register two to four ``clk`` cycles
-after the APPLY write and clears CORE_RESET. The staging copy becomes the
-active configuration at the end of the next cycle that starts with no packet
-open at ingest. If no packet is open, this is at most five ``clk`` cycles
-after the APPLY write.
+four-phase handshake with the compute domain has returned to idle, which takes
+at most seven ``apb_clk`` cycles (five if no synchroniser resolves late)
+unless a compute reset intervenes. The compute domain copies the shadow into
+its staging register at the third or fourth ``clk`` edge after the
+``apb_clk`` edge that completes the APPLY write, and clears CORE_RESET. The
+staging copy becomes the active configuration at the end of the next cycle
+that starts with no packet open at ingest. With no packet open, this is the
+fourth or fifth ``clk`` edge after the APPLY write.
 
 Each packet uses one configuration only, the active one in the cycle that
 accepts its first beat. A load of the active configuration at that same edge
 comes too late for the packet. The bound configuration is stored with the grid
-bank and used for all sweeps of the symbol. Once software has read PENDING =
-0, all packets that start later use the new configuration, with one exception.
-If a packet was open at that read, the packet whose first beat follows its
-last beat in the next cycle can still use the old one.
+bank and used for all sweeps of the symbol. Once a read has returned PENDING
+= 0, every packet whose first beat is accepted after the read completes uses
+the new configuration, with one exception. If a packet was open at any time
+from the start of the read's setup phase to its completion, the packet whose
+first beat follows its last beat in the next cycle can still use the old one.
 
 Applying ENABLE = 0 stops storing at the next packet boundary. Symbols already
 stored are processed with the configuration they were bound to and sent out.
@@ -276,31 +295,52 @@ resumes with the first packet that starts after a configuration with ENABLE =
 ========
 
 Symbol done, framing error and symbol error each cross to the APB domain by a
-separate four-phase handshake. Events of one class that arrive while its
-handshake is open are merged into one. When the handshake is idle, STATUS
-shows an event within six ``apb_clk`` cycles of the ``clk`` cycle that raised
-it. Symbols finish at least 216 ``clk`` cycles apart, which is the period of
-symbol errors, because they run the output sweep only. This is well over one
-round trip of the handshake, so SYMBOLS counts every symbol. Two framing
-errors close together can merge, which leaves FRAME_ERR set as for one.
+separate four-phase handshake. When the handshake is idle, STATUS shows an
+event within six ``apb_clk`` cycles of the ``clk`` edge that raised it. An
+event that arrives while its handshake is open is held and sent by the next
+handshake, once the open one has returned to idle. Further events of the class
+merge with the held one until then. Two framing errors a few cycles apart
+therefore set FRAME_ERR twice, and software that clears the bit between them
+sees it set again. Symbols finish at least 216 ``clk`` cycles apart, which is
+the period of symbol errors, because they run the output sweep only. This is
+well over one round trip of the handshake, so SYMBOLS counts every symbol.
 
 
 8 Resets
 ========
 
-Both resets are asserted and released through two-flop synchronisers in their
-domain. The internal reset takes effect 2 to 3 cycles after the input falls
-and ends 2 to 3 cycles after it rises. Each reset must stay low for at least
-four cycles of its clock while that clock runs. At power-up both resets are
-asserted together.
+Both resets are asserted and released through three-flop synchronisers in
+their domain. The edges of the domain's clock are numbered 1, 2, 3 and so on
+after the input falls, and r1, r2, r3 and so on after it rises (section 1).
+The internal reset takes effect at edge 4, and the logic runs again from edge
+r4. The port stages that accept a transfer take and leave their reset one
+edge earlier. The edges at which each group of flops takes its reset are
+listed below.
+
+====================================================================  ========
+Flops                                                                 Edges
+====================================================================  ========
+Port stages (``s_axis_tready``, PREADY, PSLVERR, APB write decode)    3 to r2
+Other flops with a reset, including both TVALIDs                      4 to r3
+====================================================================  ========
+
+``s_axis_tready`` and PREADY are therefore 0 at edges 4 to r3, so no beat is
+accepted and no access completes while the logic behind the port is in reset.
+A transfer that completes by edge 3 meets running logic. A beat accepted at
+edge 3 is stored, and the reset then drops it with its packet or symbol
+(section 8.1). An APB access that completes at edge 3 acts, including an
+APPLY write (section 9). ``s_axis_tready`` rises at edge r3, so the first beat
+can be accepted at edge r4. Both TVALIDs fall at edge 4, so an output beat can
+still be transferred at edge 4, and they stay 0 until the next output packet.
+
+Each reset must stay low for at least four cycles of its clock while that
+clock runs. At power-up both resets are asserted together.
 
 8.1 Compute reset alone
 -----------------------
 
 A compute reset (``rst_n``) has the following effects.
 
-- ``s_axis_tready``, ``m_grid_tvalid`` and ``m_est_tvalid`` are 0 while it is
-  in effect.
 - All symbols in flight are lost and both grid banks are freed.
 - An input packet open at the reset is dropped without an event. Its
   remaining beats after the reset are taken as a new packet.
@@ -313,19 +353,18 @@ A compute reset (``rst_n``) has the following effects.
   does not create or repeat an event.
 - The APB domain keeps its registers, including the shadow and SYMBOLS.
 
-``s_axis_tready`` rises 2 to 3 cycles after ``rst_n`` rises, so a beat offered
-in the first cycle after the reset is accepted then.
-
 8.2 APB reset alone
 -------------------
 
 An APB reset (``apb_rst_n``) returns all registers to their reset values,
-including the shadow, FRAME_ERR, SYMBOL_ERR and SYMBOLS, and clears PENDING.
-The compute domain keeps running on its active configuration, and the symbols
-in flight and their outputs are unchanged. An event whose handshake is open at
-the reset, or that is raised while the reset is in effect, is not counted. No
-event is counted twice. The synchronisers of CORE_RESET and BUSY have no
-reset, so both bits show the compute domain's state as soon as the reset ends.
+including the shadow, FRAME_ERR, SYMBOL_ERR and SYMBOLS, and withdraws an open
+apply request. The compute domain keeps running on its active configuration,
+and the symbols in flight and their outputs are unchanged. An event whose
+handshake is open at the reset, or that is raised while the reset is in
+effect, is not counted. No event is counted twice. CORE_RESET, BUSY and the
+acknowledge part of PENDING come through synchronisers without reset, so they
+show the compute domain's state throughout the reset. PENDING falls by edge 7
+after ``apb_rst_n`` falls.
 
 
 9 Concurrent requests
@@ -362,7 +401,7 @@ configuration is listed below.
    * - APB reset while an apply is pending
      - The next symbols use either the old or the new configuration, not a
        mix. The new one is used if the APPLY write completed before the
-       internal APB reset took effect.
+       internal APB reset took effect (edge 4, section 8).
    * - Compute reset while an apply is pending
      - If the request is still up when the reset ends, the copy is taken
        after it and CORE_RESET clears. Otherwise CORE_RESET stays 1 and the
@@ -371,7 +410,7 @@ configuration is listed below.
      - ``s_axis_tready`` stays low between packets until a bank is freed.
        Packets bound to ENABLE = 0 are still accepted.
    * - One output stream is stalled
-     - The other stream runs at most K beats ahead and then waits (section
-       3.3).
+     - The other stream runs on until it leads by K beats, then waits
+       (section 3.3).
    * - Ingest writes one bank while the engine reads the other
      - No interaction. They do not address the same bank in one cycle.

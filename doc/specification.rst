@@ -473,9 +473,10 @@ sampled. A bound of one ``clk`` period on the shadow's paths therefore
 guarantees that a settled shadow is copied.
 
 The bounds that the CRSIC Interface gives for these crossings (the staging
-copy two to four ``clk`` cycles after the APPLY write, STATUS within six
-``apb_clk`` cycles of an event, BUSY within three) allow one extra cycle in
-each synchroniser, in which a metastable first flop resolves. A bit cannot be
+copy at the third or fourth ``clk`` edge after the APPLY write, STATUS within
+six ``apb_clk`` cycles of an event, BUSY within two ``clk`` and three
+``apb_clk`` cycles, PENDING within seven ``apb_clk`` cycles) allow one extra
+cycle in each synchroniser, in which a metastable first flop resolves. A bit cannot be
 held longer, because its input has settled by the next edge. The testbench
 checks the bounds with a model of ``crsic_sync`` in which a changing bit is
 taken one cycle late at random, never twice in a row (run record
