@@ -434,7 +434,7 @@ CDC_SEEDS  = 1 2 3 4 5 6 7 8 9 10 11 12
 bench-long: bench-jitter bench-symbols bench-symbols-bad bench-guard bench-guard-bad bench-reset-edge-bad
 
 bench-jitter:
-	$(BENCH_RUN) --jitter --seeds "$(CDC_SEEDS)" registers core_reset apb_reset apply_race framing workload
+	$(BENCH_RUN) --jitter --seeds "$(CDC_SEEDS)" registers core_reset apb_reset apply_race framing workload reset_edge
 
 bench-symbols:
 	$(BENCH_RUN) --optimise --timeout 900 --plusargs "+watchdog_us=20000" symbols_wrap

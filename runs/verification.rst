@@ -3,8 +3,9 @@ Verification runs outside sign-off
 
 These runs check what the sign-off bench leaves out: the crossings with a
 synchroniser that resolves late, the SYMBOLS counter across its wrap, and the
-sequencer's backward guard. All of them use the RTL frozen at commit f9702b0
-and the testbench tb/crsic_tb.sv, built by tb/run_bench.sh with Verilator
+sequencer's backward guard. Sections 1 to 5 use the RTL frozen at commit
+f9702b0, and section 6 repeats every run on the RTL of the reset repair
+(commit 7858733). All use the testbench tb/crsic_tb.sv, built by tb/run_bench.sh with Verilator
 5.046 from the files that design.json lists. The script takes the kit's macro
 model with plain writes (the kit's file ORs each write into the old word) and
 the clock gate model tb/crsic_icg_model.sv. Builds are at -O0 unless stated,
@@ -201,3 +202,40 @@ rtl/crsic_sync.sv by hand. symbols_wrap is not a sign-off run, because it
 takes far longer than the bench's 40 s, so the sign-off mutant check still
 counts mutant 29 as a survivor. The mutant and coverage checks were not run
 again.
+
+
+6. Runs on the reset repair
+---------------------------
+
+``make -k bench-long`` was run on commit f6aa0ba, which has the RTL of
+7858733 and the bench with its run reset_edge, with reset_edge added to the
+jitter runs as in the Makefile that lands with this record. It took 15 min 55 s at the lowest priority beside a layout
+run. The results are given below.
+
+=====================================  ==============================================
+Run                                    Result
+=====================================  ==============================================
+bench-jitter, 12 seeds, 7 tests        84 of 84 pass, 5,369 changes delayed one cycle
+bench-symbols                          symbols_wrap passes in 37.3 s
+bench-symbols-bad                      fails as expected at 8,192 symbols
+bench-guard, 12 runs                   12 of 12 pass, guard acted in 1,328 cycles
+bench-guard-bad                        fails as expected (valid 1110)
+bench-reset-edge-bad                   fails as expected
+=====================================  ==============================================
+
+bench-reset-edge-bad runs reset_edge on tests/cases/reset_ports_with_logic.patch,
+which resets the port flops from the third stage with the logic. The bench
+then reports the following.
+
+.. code-block:: none
+
+   bench: reset_edge            seed 1      0.4 s  PASS (failed as expected: at 396.632 ns: s_axis
+     beat transferred at clk edge 4 after the fall of rst_n, with the ingest logic in reset)
+
+The reset synchronisers are still not jittered, since they are plain flops
+in the RTL and the jitter model replaces ``crsic_sync`` only. On the RTL of
+release 1.2, reset_edge fails on the APPLY lost at ``apb_clk`` edge 3 but
+not on the ``s_axis`` beat lost at ``clk`` edge 3, because that beat belongs
+to a packet that the reset drops in any case and no port shows the
+difference.
+
