@@ -87,3 +87,21 @@ passing.
     PASS  coverage     3 of 3 items passed, 445 s
     PASS  mutants      2 of 2 items passed, 544 s
     PASS  sdc          21 of 21 items passed, 67 s
+
+
+7. Run on the reset repair
+--------------------------
+
+.ci/run on a fresh clone of commit 51871db, with an empty HOME and build
+folder, passed in 12 minutes 9 seconds (wall clock). It ran at the lowest
+priority while the release build of commit f6aa0ba ran detailed routing on
+twelve threads beside it. The flow inputs, the RTL and the bench of the two
+commits are the same. The bench now has twelve runs, reset_edge among them.
+
+::
+
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        16 of 16 items passed, 602 s
+    PASS  coverage     3 of 3 items passed, 595 s
+    PASS  mutants      2 of 2 items passed, 727 s
+    PASS  sdc          21 of 21 items passed, 91 s
