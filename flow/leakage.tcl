@@ -30,9 +30,13 @@ foreach lib $::env(LEAKAGE_LIBS) {
 }
 read_db $::env(LEAKAGE_IN)
 set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. The parasitics come first, or the
+# pick is made on timing without wires, as sign-off never does.
+read_spef $::env(LEAKAGE_SPEF)
 read_sdc $::env(CRSIC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(LEAKAGE_SPEF)
 
 set block  [ord::get_db_block]
 set corner $::env(LEAKAGE_CORNER)
