@@ -160,16 +160,16 @@ stay within the limits below.
 ========================  ========================================  ==============================
 Arc in the Liberty        Limit                                     Worst figure
 ========================  ========================================  ==============================
-Setup at an input         at most S - L, at SS                      66.5 ps (scan_en)
-Hold at an input          at most L - 8 ps, at FF                   39.5 ps (apb_pwdata[5])
-Clock to output, late     at most S + L, at SS                      737.0 ps (m_grid_tdata[28])
-Clock to output, early    at least L + 8 ps, at FF                  327.7 ps (m_est_tdata[43])
+Setup at an input         at most S - L, at SS                      -66.7 ps (m_grid_tready)
+Hold at an input          at most L - 8 ps, at FF                   37.1 ps (apb_pwdata[22])
+Clock to output, late     at most S + L, at SS                      833.5 ps (scan_out[7])
+Clock to output, early    at least L + 8 ps, at FF                  354.5 ps (m_est_tlast)
 ========================  ========================================  ==============================
 
-The worst figures are read from the models of sign-off run 11's block by
+The worst figures are read from the models of the d2a296e block by
 ``make views-arcs`` (flow/views/liberty_arcs.py), which takes S from the
 ``func`` SDC and L from the views. Every limit holds at SS, TT and FF, with
-at least 26.2 ps of margin (hold at an input, FF).
+at least 26.6 ps of margin (hold at an input, FF).
 
 
 6 Output streams
@@ -336,23 +336,23 @@ The views carry the following limits.
 12 Figures per corner
 =====================
 
-The figures below come from the release run of release 1.2 (``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of commit 3048eee with an empty
-build folder, then ``signoff run --release``), from its runs of sign-off's
-power and ir checks at SS and FF (``make signoff-corners``), from the
-project's checks of the same make, and from the hand-off views of the same
-block. They equal those of sign-off run 11 on the main build. The timing figures of
-each mode and corner are listed below.
+The figures below come from the sign-off run of commit d2a296e, the block of
+the reset repair (``make signoff SIGNOFF_FLAGS=--record``), and from its
+hand-off views. Power at SS and FF, IR drop and the idle share come from the
+release run of commit f6aa0ba and its runs of sign-off's power and ir checks
+at SS and FF, whose block differs only by the leakage stage's Vt swaps (run
+record *Reset repair of the crsic block*, sections 4 and 5). The timing
+figures of each mode and corner are listed below.
 
 =====  ======  ===============  ===============  ===============  ===============  ==================
 Mode   Corner  Setup WNS        Setup TNS        Hold WNS         Hold TNS         Port-register skew
 =====  ======  ===============  ===============  ===============  ===============  ==================
-func   SS      +5.9 ps          0.0 ps           +13.2 ps         0.0 ps           42.0 ps
-func   TT      +104.3 ps        0.0 ps           +12.8 ps         0.0 ps           29.4 ps
-func   FF      +155.5 ps        0.0 ps           +6.2 ps          0.0 ps           29.0 ps
-shift  SS      +745.7 ps        0.0 ps           +13.2 ps         0.0 ps           37.9 ps
-shift  TT      +815.7 ps        0.0 ps           +12.8 ps         0.0 ps           29.4 ps
-shift  FF      +851.9 ps        0.0 ps           +6.2 ps          0.0 ps           26.1 ps
+func   SS      +5.1 ps          0.0 ps           +11.9 ps         0.0 ps           31.4 ps
+func   TT      +112.5 ps        0.0 ps           +10.2 ps         0.0 ps           23.6 ps
+func   FF      +167.6 ps        0.0 ps           +5.6 ps          0.0 ps           19.1 ps
+shift  SS      +745.6 ps        0.0 ps           +11.9 ps         0.0 ps           29.8 ps
+shift  TT      +814.3 ps        0.0 ps           +10.2 ps         0.0 ps           20.5 ps
+shift  FF      +848.9 ps        0.0 ps           +5.6 ps          0.0 ps           16.0 ps
 =====  ======  ===============  ===============  ===============  ===============  ==================
 
 The port-register skew limit is 47.05 ps in ``func`` and 500 ps in
@@ -363,12 +363,12 @@ below.
 =============  ======  ===============  ===============  ===============  ===============
 Clock          Corner  Mean             Earliest         Latest           Clock-pin slew
 =============  ======  ===============  ===============  ===============  ===============
-``clk``        SS      394.4 ps         358.8 ps         436.3 ps         41.6 ps
-``clk``        TT      302.2 ps         277.5 ps         331.6 ps         35.1 ps
-``clk``        FF      250.4 ps         233.1 ps         279.4 ps         32.9 ps
-``apb_clk``    SS      123.1 ps         119.6 ps         125.1 ps         27.0 ps
-``apb_clk``    TT      91.5 ps          88.9 ps          93.2 ps          22.3 ps
-``apb_clk``    FF      73.7 ps          71.3 ps          76.5 ps          20.6 ps
+``clk``        SS      438.8 ps         409.5 ps         470.2 ps         44.6 ps
+``clk``        TT      331.4 ps         309.9 ps         355.1 ps         39.2 ps
+``clk``        FF      269.6 ps         251.8 ps         288.6 ps         38.7 ps
+``apb_clk``    SS      120.0 ps         117.5 ps         122.2 ps         18.1 ps
+``apb_clk``    TT      89.1 ps          86.9 ps          90.5 ps          13.1 ps
+``apb_clk``    FF      71.7 ps          69.7 ps          73.4 ps          10.8 ps
 =============  ======  ===============  ===============  ===============  ===============
 
 Power at full load (back-to-back symbols at four passes) and at idle is
@@ -385,24 +385,22 @@ every corner.
 Corner  Full load,       Full load,       Standard cells,  Standard cells,  Idle share
         sign-off         project check    full load        idle
 ======  ===============  ===============  ===============  ===============  ===============
-SS      43.72 mW         33.45 mW         19.18 mW         2.02 mW          10.55%
-TT      47.09 mW         37.64 mW         23.37 mW         1.79 mW          7.65%
-FF      53.26 mW         44.92 mW         30.65 mW         2.34 mW          7.64%
+SS      43.42 mW         33.12 mW         18.86 mW         1.90 mW          10.07%
+TT      46.69 mW         37.20 mW         22.93 mW         1.61 mW          7.01%
+FF      52.70 mW         44.32 mW         30.05 mW         2.08 mW          6.94%
 ======  ===============  ===============  ===============  ===============  ===============
 
 Of the sign-off totals, 16.0 mW is the 2.0 mW that sign-off adds to each
-SRAM. Leakage of the standard cells is 0.44 mW at SS, 0.05 mW at TT and
-0.03 mW at FF at full load, and the clock trunk draws 1.30 mW at SS, 1.57 mW
-at TT and 2.11 mW at FF at idle as at full load (run record *Leakage recovery of the crsic block*).
+SRAM. On the d2a296e block sign-off reads 46.70 mW at TT.
 The static IR drop of each rail with its share of the chip's 2% is listed
 below.
 
 ======  ===============  ===============  ===============  ===============
 Corner  Drop, VDD        Share of 2%      Drop, VSS        Share of 2%
 ======  ===============  ===============  ===============  ===============
-SS      1.37%            69%              0.54%            27%
-TT      1.32%            66%              0.52%            26%
-FF      1.41%            70%              0.56%            28%
+SS      0.82%            41%              0.53%            26%
+TT      0.81%            40%              0.51%            25%
+FF      0.86%            43%              0.55%            27%
 ======  ===============  ===============  ===============  ===============
 
 The size of the routed block is listed below.
@@ -410,8 +408,8 @@ The size of the routed block is listed below.
 ==========================  ===============
 Item                        Value
 ==========================  ===============
-Placed cells                64,212 (fill, tap and decap cells aside)
-Standard-cell area          9,363.9 um2
+Placed cells                64,117 (fill, tap and decap cells aside)
+Standard-cell area          9,307.5 um2
 Macro area                  11,235.8 um2
-Utilisation                 54.2% of the 38,026 um2 core
+Utilisation                 54.4% of the 38,026 um2 core
 ==========================  ===============

@@ -392,9 +392,10 @@ The loop starts and ends at the same register, so the common clock path costs
 no OCV. The design review estimated the whole loop at about 720 ps, against
 the 827 ps available. In the first placement run the loop missed setup at SS
 by 27.6 ps after the clock tree and by 24.4 ps after global routing (run
-record *Placement runs of the crsic block*, sections 5 and 7). On the block
-of release 1.2 every setup path at SS, the loop included, meets with at least
-5.9 ps (run record *Sign-off runs of the crsic block*, section 11).
+record *Placement runs of the crsic block*, sections 5 and 7). On the
+signed-off block of the reset repair every setup path at SS, the loop
+included, meets with at least 5.1 ps (run record *Reset repair of the crsic
+block*, section 5).
 
 7.3 SRAM paths
 --------------
@@ -414,11 +415,11 @@ In the first placement run no tree net near the macros arrived early enough
 built by the clock stage as a buffer chain of its own from beside the root
 to each macro's clock gate. Its stages are added and switched between LVT
 and RVT until the macro pin leads the register mean at SS and FF. On the
-block of release 1.2 the lead is 23.4 to 43.6 ps at SS and 31.0 to 44.3 ps
-at FF (run record *Leakage recovery of the crsic block*, section 3), short
-of the 50 ps at every macro, so the read path has less than the 678 ps above
-and the write and address path more. Setup and hold at the macro pins are
-met at every corner in sign-off.
+block of the reset repair the lead is 38.9 to 61.7 ps at SS and 34.4 to
+50.5 ps at FF (run record *Reset repair of the crsic block*, section 5), so
+some macros run short of the 50 ps and others past it. Setup and hold at
+the macro pins, with the macro's checks derated by 10%, are met at every
+corner in sign-off.
 
 7.4 Port budgets
 ----------------

@@ -56,6 +56,9 @@ No  Run                                   Stage reached   WNS     TNS       Hold
 43  Commit 49323e1, leakage step          leakage swaps   +5.9    \-        +6.2   \-        \-      \-     leakage_recovery.rst
 44  Commit 49323e1, eleventh sign-off     sign-off        +5.9    0         +6.2   \-        0       9,364  signoff.rst
 45  Commit 3048eee, release run           sign-off        +5.9    0         +6.2   \-        0       9,364  release.rst
+46  Commit 7858733, clock tree            clock tree      -7.5    \-        +9.9   \-        \-      \-     reset_repair.rst
+47  Commit f6aa0ba, release run           sign-off        -6.7    -1,278    +5.6   \-        0       9,308  reset_repair.rst
+48  Commit d2a296e, leakage and sign-off  sign-off        +5.1    0         +5.6   \-        0       9,308  reset_repair.rst
 ==  ====================================  ==============  ======  ========  =====  ========  ======  =====  ==================
 
 Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's
@@ -88,3 +91,10 @@ Row 43 is the same setup round with the mended hold round run by hand, and
 row 44 signed that block off. Row 45 is the release run of commit 3048eee,
 which has the flow of commit 49323e1, from an empty build folder, with the
 same figures.
+
+Row 46 is the first run of the reset repair on the main build, which
+stopped at the clock stage on a clock-pin slew of 69.3 ps at TT. Row 47 is
+the release run of commit f6aa0ba from an empty build folder, which failed
+sign-off on input-port paths. Row 48 redid the leakage stage and all after
+it on a copy of row 47's build folder and signed the block off.
+

@@ -9,62 +9,70 @@ own 200 MHz clock, tracks three cells (six estimation lanes) and holds eight
 256x128 SRAMs. The specification is doc/specification.rst, the ports and
 registers doc/interface.rst, and the integration notes doc/integration.rst.
 
-![Routed layout of the block of sign-off run 10 (make image-route); the Vt swaps of sign-off run 11 moved no cell or wire](runs/crsic_route.png)
+![Routed layout of the block of the sign-off run of commit d2a296e (flow/image.tcl, as make image-route)](runs/crsic_route.png)
 
 ## Status
 
-Release 1.2 is commit 3048eee, whose flow adds the leakage recovery stage.
-It was built from a clean checkout with an empty build folder by `make
-signoff SIGNOFF_FLAGS=--record`, which ended in SIGNOFF PASS with 28 checks
-passed and every project check passing, the idle share at SS, TT and FF
-among them, and `signoff run --release` on the same build then gave SIGNOFF
-PASS with 29 passed, lock and record included (run record *Releases of the
-crsic block*, section 1). No row stands in signoff/pending. Every figure of
-the release run equals those of sign-off run 11 on the main build (run record
-*Sign-off runs of the crsic block*, section 11). The figures below are those
-of the release run on commit 3048eee.
+The block carries the reset repair: the port flops reset one edge ahead of
+the logic behind them, and both mode files derate the SRAM's setup and hold
+checks by 10% (run record *Reset repair of the crsic block*). It is the
+first RTL change since the freeze at f9702b0 (run record *RTL freeze of the
+crsic block*, section 3).
 
-Release 1.1 (commit 06132d0) stays buildable and signed off: both release
-runs gave SIGNOFF PASS (run record *Releases of the crsic block*, section 2). Its block misses the
-idle share at SS (13.92%), which the specification now holds at every
-corner. The RTL is frozen at commit f9702b0 (run record *RTL freeze of the crsic block*). Figures
-that rest on the typical-only SRAM model are estimates.
+The figures below come from the sign-off run of commit d2a296e, which gave
+SIGNOFF PASS with 27 checks passed (lock not applicable, since that
+checkout did not stand beside the locked files). That run was not a release
+run. Its clean checkout was given a copy of the build folder of the release
+run of commit f6aa0ba, whose stages up to the ECO have the same inputs, and
+`make signoff SIGNOFF_FLAGS=--record` redid the leakage stage and all after
+it (run record *Reset repair of the crsic block*, section 5). The release
+run of f6aa0ba itself, from an empty build folder, failed sign-off on setup
+at SS by 6.7 ps on 518 input-port paths, because its leakage stage chose the
+port budgets' reference register on timing without wires (section 4).
+Commit d2a296e mends that stage. Release 1.3, a `make signoff` of d2a296e
+or later from a clean checkout with an empty build folder followed by
+`signoff run --release`, has not been made. Figures marked *f6aa0ba* come
+from the project checks of that release run, whose block differs from the
+signed-off one only by the leakage stage's swaps (15,993 there, 15,683
+here).
 
-The specification's targets and the figures of the release 1.2 block are
-listed below. SS, TT and FF figures are given in that order.
+Release 1.2 (commit 3048eee) stays the last signed-off release, without
+the reset repair (run record *Releases of the crsic block*, section 1).
+Figures that rest on the typical-only SRAM model are estimates. SS, TT and
+FF figures are given in that order.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, setup with 5% OCV (7.1) | 941 ps, slack >= 0 at SS | +5.9 ps at SS, +104.3 ps at TT, +155.5 ps at FF (func) | release run 1.2 |
-| Hold at every corner (7.1) | slack >= 0 | +13.2 ps at SS, +12.8 ps at TT, +6.2 ps at FF | release run 1.2 |
-| APB clock (7.1) | 5 ns | setup +1,680.2 / +1,909.2 / +2,035.2 ps, hold +42.7 / +26.9 / +16.5 ps | release run 1.2 |
-| Shift mode (7.1) | 10 ns, scan_en = 1 | setup +745.7 / +815.7 / +851.9 ps, hold +13.2 / +12.8 / +6.2 ps | release run 1.2 |
-| Port budgets, s_axis, m_grid, m_est, apb, scan (7.4) | outside delays of 376, 470, 423, 2,500 and 376 ps | every port met in both modes; Liberty port arcs within their shares with at least 26.2 ps of margin | release run 1.2, make views-arcs |
-| Port registers within 5% of the period of the mean clock arrival (7.4) | 47.05 ps | 42.0 / 29.4 / 29.0 ps (9,469 registers) | release run 1.2 |
-| Register clock-pin slew (7.1) | at most 60 ps at TT | 35.1 ps (41.6 ps at SS, 32.9 ps at FF in the views); the eight SRAM clock pins up to 63.2 ps at SS | release run 1.2, make clock-report |
-| SRAMs clocked ahead of the register mean (7.3) | about 50 ps | 23.4 to 43.6 ps at SS, 31.0 to 44.3 ps at FF, under 50 ps at every macro, as in release 1.1 | release run 1.2, make clock-report |
-| Smoother loop and SRAM paths (7.2, 7.3) | inside the 941 ps at SS | loop register inputs +6.1 ps; SRAM address and write inputs +244.0 ps, read outputs to their registers +583.9 ps at SS; hold at the macro inputs +16.6 / +12.8 / +10.8 ps | release run 1.2, sign-off's endpoint tables |
-| Clock-domain crossings (7.5) | synchronisers, one clk period on crossing paths | crossings check passed | release run 1.2 |
-| Latency, isolated four-pass symbol (5) | at most 2,100 cycles | 1,898 cycles | release run 1.2, bench |
-| Back-to-back symbols at four passes (5) | engine-bound | 1,896 cycles a symbol | release run 1.2, bench |
-| Placed cells (1, 12.1) | about 50,000 (corrected 53,900 synthesised, 63,300 placed) | 53,879 after synthesis, 64,212 placed | release run 1.2 |
-| Outline (12.1) | die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | release run 1.2 |
-| Utilisation (12.1) | 54% | 9,363.9 um2 of standard cells and 11,235.8 um2 of macros, 54.2% of the core | release run 1.2 |
+| Compute clock, setup with 5% OCV (7.1) | 941 ps, slack >= 0 at SS | +5.1 ps at SS, +112.5 ps at TT, +167.6 ps at FF (func) | d2a296e |
+| Hold at every corner (7.1) | slack >= 0 | +11.9 ps at SS, +10.2 ps at TT, +5.6 ps at FF | d2a296e |
+| APB clock (7.1) | 5 ns | setup +1,729.8 / +1,935.1 / +2,051.1 ps, hold +44.7 / +27.3 / +17.1 ps | d2a296e |
+| Shift mode (7.1) | 10 ns, scan_en = 1 | setup +745.6 / +814.3 / +848.9 ps, hold +11.9 / +10.2 / +5.6 ps | d2a296e |
+| Port budgets, s_axis, m_grid, m_est, apb, scan (7.4) | outside delays of 376, 470, 423, 2,500 and 376 ps | every port met in both modes; the Liberty arc check passed | d2a296e, make views-arcs |
+| Port registers within 5% of the period of the mean clock arrival (7.4) | 47.05 ps | 31.4 / 23.6 / 19.1 ps (9,470 registers) | d2a296e |
+| Register clock-pin slew (7.1) | at most 60 ps at TT | 39.2 ps in sign-off; the eight SRAM clock pins up to 63.3 ps at SS in the clock report | d2a296e; make clock-report on f6aa0ba |
+| SRAMs clocked ahead of the register mean (7.3) | about 50 ps | 38.9 to 61.7 ps at SS, 34.4 to 50.5 ps at FF | make clock-report on f6aa0ba (the leakage stage moves no clock cell) |
+| Smoother loop and SRAM paths (7.2, 7.3) | inside the 941 ps at SS | every setup path at SS +5.1 ps or more; SRAM address and write inputs +206.5 ps, read outputs to their registers +595.6 ps at SS; hold at the macro inputs, checks derated by 10%, +50.7 / +25.9 / +10.0 ps | d2a296e, sign-off's endpoint tables |
+| Clock-domain crossings (7.5) | synchronisers, one clk period on crossing paths | crossings check passed | d2a296e |
+| Latency, isolated four-pass symbol (5) | at most 2,100 cycles | 1,898 cycles | d2a296e, bench |
+| Back-to-back symbols at four passes (5) | engine-bound | 1,896 cycles a symbol | d2a296e, bench |
+| Placed cells (1, 12.1) | about 50,000 (corrected 53,900 synthesised, 63,300 placed) | 53,016 after synthesis, 64,117 placed | d2a296e |
+| Outline (12.1) | die 161.298 x 241.110 um, core 159.138 x 238.950 um, 3:2 | die 38,891 um2, core 38,026 um2, height to width 1.502 | d2a296e |
+| Utilisation (12.1) | 54% | 9,307.5 um2 of standard cells and 11,235.8 um2 of macros, 54.4% of the core | d2a296e |
 | Macros (12.2) | two rows of four on the north and south edges | placed as planned, check-floorplan passes | CI (make ci) |
 | Pin sides and layers (12.3) | streams west and east on M4 and M6, APB north and clock, reset and scan south on M5 and M7 | check-floorplan passes on every port | CI (make ci) |
 | Spare gates (12.4) | about 0.5% of the cells | 336 gates in 56 groups | closure run |
-| Idle share, standard cells (11.3) | at most 12% of full load at every corner | 10.55% at SS, 7.65% at TT, 7.64% at FF (release 1.1: 13.92%, 8.03%, 7.74%) | make check-idle-power, release run 1.2 |
-| Full-load power (11.3) | (reported) | sign-off 43.72 / 47.09 / 53.26 mW (27.83 mW of each the SRAM model, an estimate); project check, standard cells, 19.18 / 23.37 / 30.65 mW | release run 1.2 and its SS and FF runs |
-| Static IR drop (11.2) | within 2% per rail | VDD 1.37 / 1.32 / 1.41%, VSS 0.54 / 0.52 / 0.56% | release run 1.2 and its SS and FF runs |
-| SLVT share (11.3) | at most 35% of cells | 3.6%; LVT 14.5%, RVT 81.8% | make check-vt-mix, release run 1.2 |
-| Clock gating (9) | at least 90% of the flops behind a gate | 98.7% of 9,622 flops | make check-gating, release run 1.2 |
-| Scan chains and length (10) | 13 chains of at most 800 flops, every flop on a chain | 13 chains, the longest 790 flops, every chain shifted on the routed netlist | make check-scan-shift, release run 1.2 |
-| Buffer at every switching port (12.3) | every port | every port, the 26 scan ports included | release run 1.2 |
-| Signal layers (1, 11.1) | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | release run 1.2 |
-| Router and deck violations (13) | none | 0 and 0 | release run 1.2 |
-| LVS (13) | every item | 7 of 7 | release run 1.2 |
-| Bench, coverage, mutants (13) | every run passes; 90% of lines and branches; 85% and 70% of the mutants | 15 of 15 items; 99.9% lines, 99.6% branches; 26 of 30 and 19 of 20 | release run 1.2 |
-| CI time | about 20 minutes | 11 min 18 s for .ci/run on commit a76a204, beside a release build | run record *Time of the CI run*, section 6 |
+| Idle share, standard cells (11.3) | at most 12% of full load at every corner | 10.07% at SS, 7.01% at TT, 6.94% at FF | make check-idle-power on f6aa0ba |
+| Full-load power (11.3) | (reported) | sign-off 46.70 mW at TT (d2a296e); 43.42 / 46.69 / 52.70 mW (f6aa0ba), 27.82 mW of each the SRAM model, an estimate | d2a296e; f6aa0ba and its SS and FF runs |
+| Static IR drop (11.2) | within 2% per rail | VDD 0.81% and VSS 0.51% at TT (d2a296e); VDD 0.82 / 0.81 / 0.86%, VSS 0.53 / 0.51 / 0.55% (f6aa0ba) | d2a296e; f6aa0ba and its SS and FF runs |
+| SLVT share (11.3) | at most 35% of cells | 4.4%; LVT 14.6%, RVT 80.9% | make check-vt-mix on f6aa0ba |
+| Clock gating (9) | at least 90% of the flops behind a gate | 98.7% of 9,624 flops | make check-gating on f6aa0ba |
+| Scan chains and length (10) | 13 chains of at most 800 flops, every flop on a chain | 13 chains, the longest 790 flops, every chain shifted on the routed netlist | make check-scan-shift on f6aa0ba |
+| Buffer at every switching port (12.3) | every port | every port, the 26 scan ports included | d2a296e |
+| Signal layers (1, 11.1) | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | d2a296e |
+| Router and deck violations (13) | none | 0 and 0 | d2a296e |
+| LVS (13) | every item | 7 of 7 | d2a296e |
+| Bench, coverage, mutants (13) | every run passes; 90% of lines and branches; 85% and 70% of the mutants | 16 of 16 items (twelve runs, reset_edge among them); 99.9% lines, 99.6% branches; 27 of 30 and 19 of 20 | d2a296e |
+| CI time | about 20 minutes | 12 min 9 s for .ci/run on commit 51871db, beside a release build | run record *Time of the CI run*, section 7 |
 
 The numbers in parentheses are the sections of the specification. Power and
 IR drop at SS and FF come from sign-off's own power and ir checks run at
@@ -76,35 +84,49 @@ routed netlist once and reads every corner on that activity.
 ## Closed and open
 
 Closed: the specification and its review table (doc/), the bit-exact model
-and its vectors, the full RTL at three tracked cells (frozen at f9702b0), the
-self-checking bench, coverage and mutants at their bars, the delayed
-crossings, the SYMBOLS wrap and the sequencer guard (run record *Verification runs outside sign-off*),
-scan insertion with a buffer at every scan port, the outline fixed at the
-freeze figures with the spare gates, the clock tree with every SRAM clocked
-ahead of the registers, routing on M2 to M7, the ECO stage (two rounds, no
-router or deck violation), leakage recovery with the idle share under 12% at
-every corner, sign-off with no pending row, power and IR drop from sign-off
-at SS, TT and FF, the hand-off views and their checks, CI under its time
-aim, and release 1.2 from a clean checkout with SIGNOFF PASS in both of its
-runs.
+and its vectors, the full RTL at three tracked cells with the reset repair,
+the self-checking bench with the reset-edge run, coverage and mutants at
+their bars, the delayed crossings, the SYMBOLS wrap and the sequencer guard
+(run record *Verification runs outside sign-off*), the SRAM's checks derated
+in both modes, scan insertion with a buffer at every scan port, the outline
+fixed at the freeze figures with the spare gates, the clock tree with every
+SRAM clocked ahead of the registers, routing on M2 to M7, the ECO stage,
+leakage recovery with the idle share under 12% at every corner, sign-off of
+the repaired block with SIGNOFF PASS and no pending row, the hand-off views
+and their checks, CI under its time aim, and the Interface's reset edges,
+cycle-bound convention and clock-period limit.
 
-Open: nothing is pending at sign-off. Hold at FF has
-6.2 ps of margin in the block, just above the 6 ps floor that leaves room
-for the 4 to 6 ps by which hold inside a top can read worse than in the
-block alone (`signoff help closing`); the top should still time the block
-flat with its netlist and SPEF (*CRSIC Integration Notes*, section 11). The clock
-network keeps its LVT and SLVT cells, which leak 0.15 mW at SS, and the
-recovery stage swapped 39 dummy loads of the clock tree to RVT, because its
-clock trace misses their cell name (skew, slew and the SRAM leads moved by
-under 0.1 ps). The SRAM leads are under the clock plan's 50 ps at every
-macro, with hold at the macro inputs met.
+Open:
+
+- Release 1.3 has not been made. The release run of commit f6aa0ba failed
+  sign-off (setup -6.7 ps at SS on input-port paths), and the signed-off
+  block of d2a296e was built on a copy of that run's build folder, not from
+  an empty one. A `make signoff` from a clean checkout with an empty build
+  folder and `signoff run --release` are still to be run.
+- The project checks of the d2a296e block (idle share, Vt mix, gating, scan
+  shift, Liberty arcs) and sign-off's power and IR drop at SS and FF are
+  quoted from the f6aa0ba block, whose leakage swaps differ.
+- Hold at FF has 5.6 ps of margin in the block, under the 6 ps floor that
+  leaves room for the 4 to 6 ps by which hold inside a top can read worse
+  than in the block alone (`signoff help closing`). The top must time the
+  block flat with its netlist and SPEF (*CRSIC Integration Notes*, section 11).
+- The ECO stage reads its SDC before the parasitics, as the leakage stage
+  did, so its port budgets count from a register chosen without wires. On
+  this block its result read +5.2 ps at SS in either order, and it was left
+  as it is.
+- On the RTL of release 1.2, reset_edge fails on the lost APPLY but cannot
+  see the lost ``s_axis`` beat, which no port shows.
+- The clock network keeps its LVT and SLVT cells, the recovery stage swaps
+  CTS dummy loads (CKINVDC) to RVT because its clock trace misses that cell
+  name, and the eight SRAM clock pins reach 63.3 ps of slew at SS, where the
+  limit applies at TT.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | self-checking top-level testbench (eleven sign-off runs, one long run), the synchroniser delay model and monitors |
+| tb/ | self-checking top-level testbench (twelve sign-off runs, one long run), the synchroniser delay model and monitors |
 | model/ | bit-exact Python reference model and the vector generator |
 | tests/cases/ | generated vectors and the bad inputs of the project's own checks |
 | flow/ | constraints by mode, synthesis, floorplan, pins, power grid, scan, spare gate, clock, route and ECO scripts; flow/views/ writes and checks the hand-off views |
@@ -125,12 +147,12 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it at four threads; 11 min 18 s on commit a76a204 beside a release build, run record *Time of the CI run*): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
+| `make ci` | the test command (`.ci/run` calls it at four threads; 12 min 9 s on commit 51871db beside a release build, run record *Time of the CI run*): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make leakage`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block in two rounds (edits with every wire redrawn, then Vt swaps alone for setup and for hold at FF), `leakage` swaps cells with setup slack to slower Vt flavours, and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist with and without physical cells, SPEF and Liberty at SS, TT and FF, and a stand-alone SDC per mode and corner, each read back; `make views-bad` shows each view check failing on a wrong view; `make views-arcs` reads the models' port arcs against the block shares, `make views-arcs-bad` fails on a hand-written model |
 | `make checks` | the project's own checks on the final netlist and database, each with its bad companion |
 | `make power-breakdown` | power of every cell by class, Vt flavour and unit over the idle-power check's windows, after `make check-idle-power` |
 | `make signoff-corners` | sign-off's power and ir checks at SS and FF, each in a run of its own (part of `make signoff`) |
-| `make bench-long` | bench runs outside CI: crossings with a late-resolving synchroniser model, the SYMBOLS wrap past 65,536, the sequencer guard monitor, each with its bad companion (run record *Verification runs outside sign-off*) |
+| `make bench-long` | bench runs outside CI: crossings with a late-resolving synchroniser model, the SYMBOLS wrap past 65,536, the sequencer guard monitor, each with its bad companion, and the reset-edge run on a patch that resets the ports with the logic (run record *Verification runs outside sign-off*) |
 | `make signoff` | every result from a clean checkout to GDS, the full sign-off run, the project's own checks, the power breakdown and sign-off's power and IR drop at SS and FF (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `python3 model/gen_vectors.py` | regenerates tests/cases from the model |
