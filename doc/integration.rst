@@ -338,7 +338,7 @@ The views carry the following limits.
 
 The figures below come from the sign-off run of commit d2a296e, the block of
 the reset repair (``make signoff SIGNOFF_FLAGS=--record``), and from its
-hand-off views. Power at SS and FF, IR drop and the idle share come from the
+hand-off views. Sign-off's power at SS and FF and the IR drop come from the
 release run of commit f6aa0ba and its runs of sign-off's power and ir checks
 at SS and FF, whose block differs only by the leakage stage's Vt swaps (run
 record *Reset repair of the crsic block*, sections 4 and 5). The timing
@@ -385,9 +385,9 @@ every corner.
 Corner  Full load,       Full load,       Standard cells,  Standard cells,  Idle share
         sign-off         project check    full load        idle
 ======  ===============  ===============  ===============  ===============  ===============
-SS      43.42 mW         33.12 mW         18.86 mW         1.90 mW          10.07%
-TT      46.69 mW         37.20 mW         22.93 mW         1.61 mW          7.01%
-FF      52.70 mW         44.32 mW         30.05 mW         2.08 mW          6.94%
+SS      43.42 mW         33.15 mW         18.88 mW         1.91 mW          10.11%
+TT      46.69 mW         37.21 mW         22.94 mW         1.61 mW          7.01%
+FF      52.70 mW         44.33 mW         30.06 mW         2.09 mW          6.94%
 ======  ===============  ===============  ===============  ===============  ===============
 
 Of the sign-off totals, 16.0 mW is the 2.0 mW that sign-off adds to each

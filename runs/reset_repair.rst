@@ -194,8 +194,9 @@ this record was written.
 --------------
 
 The block of d2a296e was not built from an empty build folder, so it is no
-release. Its project checks and sign-off's SS and FF power and IR runs are
-quoted from the f6aa0ba block. Its lock check was not applicable, because
+release. Sign-off's SS and FF power and IR runs are quoted from the f6aa0ba
+block. Its project checks passed, the idle share 10.11 / 7.01 / 6.94% at
+SS, TT and FF. Its lock check was not applicable, because
 the checkout did not stand beside the locked files; the release run of
 f6aa0ba compared them (3 of 3). Hold at FF is 5.6 ps, under the 6 ps
 floor for flat timing at a top. The ECO stage still reads its SDC before

@@ -32,9 +32,8 @@ port budgets' reference register on timing without wires (section 4).
 Commit d2a296e mends that stage. Release 1.3, a `make signoff` of d2a296e
 or later from a clean checkout with an empty build folder followed by
 `signoff run --release`, has not been made. Figures marked *f6aa0ba* come
-from the project checks of that release run, whose block differs from the
-signed-off one only by the leakage stage's swaps (15,993 there, 15,683
-here).
+from that release run, whose block differs from the signed-off one only by
+the leakage stage's swaps (15,993 there, 15,683 here).
 
 Release 1.2 (commit 3048eee) stays the last signed-off release, without
 the reset repair (run record *Releases of the crsic block*, section 1).
@@ -61,12 +60,12 @@ FF figures are given in that order.
 | Macros (12.2) | two rows of four on the north and south edges | placed as planned, check-floorplan passes | CI (make ci) |
 | Pin sides and layers (12.3) | streams west and east on M4 and M6, APB north and clock, reset and scan south on M5 and M7 | check-floorplan passes on every port | CI (make ci) |
 | Spare gates (12.4) | about 0.5% of the cells | 336 gates in 56 groups | closure run |
-| Idle share, standard cells (11.3) | at most 12% of full load at every corner | 10.07% at SS, 7.01% at TT, 6.94% at FF | make check-idle-power on f6aa0ba |
+| Idle share, standard cells (11.3) | at most 12% of full load at every corner | 10.11% at SS, 7.01% at TT, 6.94% at FF | make check-idle-power on d2a296e |
 | Full-load power (11.3) | (reported) | sign-off 46.70 mW at TT (d2a296e); 43.42 / 46.69 / 52.70 mW (f6aa0ba), 27.82 mW of each the SRAM model, an estimate | d2a296e; f6aa0ba and its SS and FF runs |
 | Static IR drop (11.2) | within 2% per rail | VDD 0.81% and VSS 0.51% at TT (d2a296e); VDD 0.82 / 0.81 / 0.86%, VSS 0.53 / 0.51 / 0.55% (f6aa0ba) | d2a296e; f6aa0ba and its SS and FF runs |
-| SLVT share (11.3) | at most 35% of cells | 4.4%; LVT 14.6%, RVT 80.9% | make check-vt-mix on f6aa0ba |
-| Clock gating (9) | at least 90% of the flops behind a gate | 98.7% of 9,624 flops | make check-gating on f6aa0ba |
-| Scan chains and length (10) | 13 chains of at most 800 flops, every flop on a chain | 13 chains, the longest 790 flops, every chain shifted on the routed netlist | make check-scan-shift on f6aa0ba |
+| SLVT share (11.3) | at most 35% of cells | 4.4%; LVT 14.6%, RVT 80.9% | make check-vt-mix on d2a296e |
+| Clock gating (9) | at least 90% of the flops behind a gate | 98.7% of 9,624 flops | make check-gating on d2a296e |
+| Scan chains and length (10) | 13 chains of at most 800 flops, every flop on a chain | 13 chains, the longest 790 flops, every chain shifted on the routed netlist | make check-scan-shift on d2a296e |
 | Buffer at every switching port (12.3) | every port | every port, the 26 scan ports included | d2a296e |
 | Signal layers (1, 11.1) | M1 to M7, M8 and M9 for the grid | M2 to M7, none above M7 | d2a296e |
 | Router and deck violations (13) | none | 0 and 0 | d2a296e |
@@ -103,9 +102,10 @@ Open:
   block of d2a296e was built on a copy of that run's build folder, not from
   an empty one. A `make signoff` from a clean checkout with an empty build
   folder and `signoff run --release` are still to be run.
-- The project checks of the d2a296e block (idle share, Vt mix, gating, scan
-  shift, Liberty arcs) and sign-off's power and IR drop at SS and FF are
-  quoted from the f6aa0ba block, whose leakage swaps differ.
+- Sign-off's power and IR drop at SS and FF are quoted from the f6aa0ba
+  block, whose leakage swaps differ. The project checks of the d2a296e
+  block passed (idle share, Vt mix, gating and scan shift read as on
+  f6aa0ba, the idle share 10.11% at SS).
 - Hold at FF has 5.6 ps of margin in the block, under the 6 ps floor that
   leaves room for the 4 to 6 ps by which hold inside a top can read worse
   than in the block alone (`signoff help closing`). The top must time the
