@@ -105,3 +105,20 @@ commits are the same. The bench now has twelve runs, reset_edge among them.
     PASS  coverage     3 of 3 items passed, 595 s
     PASS  mutants      2 of 2 items passed, 727 s
     PASS  sdc          21 of 21 items passed, 91 s
+
+
+8. Run on the commit of release 1.3
+-----------------------------------
+
+.ci/run on a fresh clone of commit ff4a10e, with an empty HOME and build
+folder, passed in 13 minutes 5 seconds (785 s, wall clock). It ran at the
+lowest priority while the release build of the same commit ran synthesis
+and placement on twelve threads beside it (sign-off command 1.6d).
+
+::
+
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 638 s
+    PASS  coverage     3 of 3 items passed, 655 s
+    PASS  mutants      2 of 2 items passed, 772 s
+    PASS  sdc          21 of 21 items passed, 97 s

@@ -71,7 +71,7 @@ FF figures are given in that order.
 | Router and deck violations (13) | none | 0 and 0 | d2a296e |
 | LVS (13) | every item | 7 of 7 | d2a296e |
 | Bench, coverage, mutants (13) | every run passes; 90% of lines and branches; 85% and 70% of the mutants | 16 of 16 items (twelve runs, reset_edge among them); 99.9% lines, 99.6% branches; 27 of 30 and 19 of 20 | d2a296e |
-| CI time | about 20 minutes | 12 min 9 s for .ci/run on commit 51871db, beside a release build | run record *Time of the CI run*, section 7 |
+| CI time | about 20 minutes | 13 min 5 s for .ci/run on commit ff4a10e, beside a release build | run record *Time of the CI run*, section 8 |
 
 The numbers in parentheses are the sections of the specification. Power and
 IR drop at SS and FF come from sign-off's own power and ir checks run at
@@ -147,7 +147,7 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it at four threads; 12 min 9 s on commit 51871db beside a release build, run record *Time of the CI run*): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
+| `make ci` | the test command (`.ci/run` calls it at four threads; 13 min 5 s on commit ff4a10e beside a release build, run record *Time of the CI run*): `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and constraint checks with their bad inputs |
 | `make place`, `make cts`, `make route`, `make eco`, `make leakage`, `make final` | the flow up to a stage (each stage is redone when its inputs' content changes); `eco` repairs the routed block in two rounds (edits with every wire redrawn, then Vt swaps alone for setup and for hold at FF), `leakage` swaps cells with setup slack to slower Vt flavours, and the final stage takes its database; `make eco-report` gives the routed block's figures without an edit |
 | `make views` | hand-off views in build/views: GDS, LEF, netlist with and without physical cells, SPEF and Liberty at SS, TT and FF, and a stand-alone SDC per mode and corner, each read back; `make views-bad` shows each view check failing on a wrong view; `make views-arcs` reads the models' port arcs against the block shares, `make views-arcs-bad` fails on a hand-written model |
 | `make checks` | the project's own checks on the final netlist and database, each with its bad companion |
