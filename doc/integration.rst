@@ -166,7 +166,7 @@ Clock to output, late     at most S + L, at SS                      833.5 ps (sc
 Clock to output, early    at least L + 8 ps, at FF                  354.5 ps (m_est_tlast)
 ========================  ========================================  ==============================
 
-The worst figures are read from the models of the d2a296e block by
+The worst figures are read from the models of release 1.3 by
 ``make views-arcs`` (flow/views/liberty_arcs.py), which takes S from the
 ``func`` SDC and L from the views. Every limit holds at SS, TT and FF, with
 at least 26.6 ps of margin (hold at an input, FF).
@@ -336,13 +336,11 @@ The views carry the following limits.
 12 Figures per corner
 =====================
 
-The figures below come from the sign-off run of commit d2a296e, the block of
-the reset repair (``make signoff SIGNOFF_FLAGS=--record``), and from its
-hand-off views. Sign-off's power at SS and FF and the IR drop come from the
-release run of commit f6aa0ba and its runs of sign-off's power and ir checks
-at SS and FF, whose block differs only by the leakage stage's Vt swaps (run
-record *Reset repair of the crsic block*, sections 4 and 5). The timing
-figures of each mode and corner are listed below.
+The figures below come from release 1.3 (commit ff4a10e): its release run
+(``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty
+build folder), that run's sign-off power and ir checks at SS and FF, and its
+hand-off views. The timing figures of each mode and corner are listed
+below.
 
 =====  ======  ===============  ===============  ===============  ===============  ==================
 Mode   Corner  Setup WNS        Setup TNS        Hold WNS         Hold TNS         Port-register skew
@@ -385,14 +383,13 @@ every corner.
 Corner  Full load,       Full load,       Standard cells,  Standard cells,  Idle share
         sign-off         project check    full load        idle
 ======  ===============  ===============  ===============  ===============  ===============
-SS      43.42 mW         33.15 mW         18.88 mW         1.91 mW          10.11%
-TT      46.69 mW         37.21 mW         22.94 mW         1.61 mW          7.01%
-FF      52.70 mW         44.33 mW         30.06 mW         2.09 mW          6.94%
+SS      43.44 mW         33.15 mW         18.88 mW         1.91 mW          10.11%
+TT      46.70 mW         37.21 mW         22.94 mW         1.61 mW          7.01%
+FF      52.71 mW         44.33 mW         30.06 mW         2.09 mW          6.94%
 ======  ===============  ===============  ===============  ===============  ===============
 
 Of the sign-off totals, 16.0 mW is the 2.0 mW that sign-off adds to each
-SRAM. On the d2a296e block sign-off reads 46.70 mW at TT.
-The static IR drop of each rail with its share of the chip's 2% is listed
+SRAM. The static IR drop of each rail with its share of the chip's 2% is listed
 below.
 
 ======  ===============  ===============  ===============  ===============

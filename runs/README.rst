@@ -59,6 +59,7 @@ No  Run                                   Stage reached   WNS     TNS       Hold
 46  Commit 7858733, clock tree            clock tree      -7.5    \-        +9.9   \-        \-      \-     reset_repair.rst
 47  Commit f6aa0ba, release run           sign-off        -6.7    -1,278    +5.6   \-        0       9,308  reset_repair.rst
 48  Commit d2a296e, leakage and sign-off  sign-off        +5.1    0         +5.6   \-        0       9,308  reset_repair.rst
+49  Commit ff4a10e, release 1.3           sign-off        +5.1    0         +5.6   \-        0       9,308  release.rst
 ==  ====================================  ==============  ======  ========  =====  ========  ======  =====  ==================
 
 Rows 20 to 22 give the sign-off command's own figures, with DRC as its deck's
@@ -96,5 +97,5 @@ Row 46 is the first run of the reset repair on the main build, which
 stopped at the clock stage on a clock-pin slew of 69.3 ps at TT. Row 47 is
 the release run of commit f6aa0ba from an empty build folder, which failed
 sign-off on input-port paths. Row 48 redid the leakage stage and all after
-it on a copy of row 47's build folder and signed the block off.
-
+it on a copy of row 47's build folder and signed the block off. Row 49 is the release run
+of commit ff4a10e from an empty build folder, with the same figures.

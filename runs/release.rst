@@ -1,15 +1,101 @@
 Releases of the crsic block
 ===========================
 
+Release 1.3 is commit ff4a10e. It carries the reset repair (run record
+*Reset repair of the crsic block*): the port flops reset one edge ahead of
+the logic behind them, both mode files derate the SRAM's setup and hold
+checks by 10%, and the leakage stage reads the parasitics before the SDC.
+Releases 1.2, 1.1 and 1.0 are described below it.
+
+1. Release 1.3
+--------------
+
+Release 1.3 was built and judged from a clean clone of commit ff4a10e,
+standing beside the locked limits and bench, with an empty build folder on
+this machine, on twelve threads, by one `make signoff SIGNOFF_FLAGS=--record`
+(22:13 UTC on 2026-12-24 to 02:39 UTC on 2026-12-25, with CI beside it for
+its first thirteen minutes), which ran every stage from synthesis to the
+hand-off views, the sign-off command, the project checks, the power
+breakdown and sign-off's power and ir checks at SS and FF, and then by
+`signoff run signoff/crsic.toml --release` on the same checkout and build
+(02:39 to 03:06 UTC, sign-off command 1.6d). The views' manifest names the
+database and commit ``ff4a10e26a66``.
+
+1.1 Verdicts
+~~~~~~~~~~~~
+
+=================================  ==========================================================
+Run                                Verdict
+=================================  ==========================================================
+`make signoff`, sign-off command   SIGNOFF PASS crsic: 28 passed; not applicable: frozen,
+                                   antenna, rebuilt, levels, faults, record
+`make signoff`, SS and FF runs     SIGNOFF PARTIAL crsic_ss and crsic_ff (--only power,ir),
+                                   power and ir passed in each
+`make signoff`, project checks     all pass: gating 98.7%, SLVT 4.4%, scan shift, four-state
+                                   power-up, idle power 10.11% at SS, Liberty arcs (least
+                                   margin 26.6 ps), each bad companion failing as it should
+                                   (make exit status 0)
+`signoff run --release`            SIGNOFF PASS crsic: 29 passed; not applicable: frozen,
+                                   antenna, rebuilt, levels, faults
+=================================  ==========================================================
+
+Lock passed in both runs (3 of 3 items). Record is not applicable in the
+make, which wrote the record, and passed in the `--release` run against it
+(21 of 21 items). The runs/signoff.csv that the make wrote equals the one
+committed from the sign-off run of commit d2a296e. The leakage stage wrote
+the same slacks as there, and the worst path of every mode, corner, check
+and clock group (runs/signoff_paths.txt, now written from this run) is
+unchanged. The mutant draw caught 26 of 30 (19 of 20 in control logic),
+against 27 of 30 in the run of d2a296e; its survivors are those of run
+record *Mutants and coverage of the bench*.
+
+1.2 Figures
+~~~~~~~~~~~
+
+=========================================  ==================================
+Figure                                     Release run
+=========================================  ==================================
+Setup WNS, SS / TT / FF                    +5.1 / +112.5 / +167.6 ps
+Hold WNS, SS / TT / FF                     +11.9 / +10.2 / +5.6 ps
+Port-register skew, SS / TT / FF           31.4 / 23.6 / 19.1 ps (at most 47.05)
+Register clock-pin slew, TT                39.2 ps (at most 60)
+Clock insertion, clk, mean, SS / TT / FF   438.8 / 331.4 / 269.6 ps
+Cells after synthesis, placed              53,016, 64,117
+Standard-cell area                         9,307.5 um2
+Power at full load, SS / TT / FF           43.44 / 46.70 / 52.71 mW
+Static IR drop, VDD, SS / TT / FF          0.82 / 0.81 / 0.86%
+Static IR drop, VSS, SS / TT / FF          0.53 / 0.51 / 0.55%
+Idle share, SS / TT / FF                   10.11 / 7.01 / 6.94% (at most 12)
+SLVT, LVT, RVT share                       4.4, 14.6, 80.9%
+DRC, LVS                                   0 violations, 7 of 7
+Latency, throughput                        1,898 cycles, 1,896 cycles a symbol
+=========================================  ==================================
+
+Sign-off's power includes 27.82 mW of the SRAM model at each corner (11.82
+mW from its Liberty and the 2.0 mW per macro of the specification), which is
+an estimate. The hand-off views are those of section 3.3, written from this
+block.
+
+1.3 What stays open
+~~~~~~~~~~~~~~~~~~~
+
+Nothing is pending at sign-off. Hold at FF has 5.6 ps of margin inside the
+block, under the 6 ps floor for flat timing at a top, and the top should
+time the block flat with its netlist and SPEF. The SRAM leads and the SRAM
+clock-pin slew were read by `make clock-report` on the block of commit
+f6aa0ba, whose clock network is the same, and not on this one. The clock
+network keeps its LVT and SLVT cells, and the recovery stage swaps dummy
+loads of the clock tree to RVT. The SRAM has only a typical model.
+
+
+2. Release 1.2
+--------------
+
 Release 1.2 is commit 3048eee. Its flow is that of commit 49323e1, which
 adds the leakage recovery stage between the ECO and the final stage (run
 record *Leakage recovery of the crsic block*), judges the idle share at SS,
 TT and FF, and measures sign-off's power and IR drop at SS and FF as well as
-at TT. Commit 3048eee differs from 49323e1 in documents only. Releases 1.1
-and 1.0 are described below it.
-
-1. Release 1.2
---------------
+at TT. Commit 3048eee differs from 49323e1 in documents only.
 
 Release 1.2 was built and judged from a clean checkout of commit 3048eee
 with an empty build folder on this machine, on twelve threads, by one `make
@@ -22,7 +108,7 @@ build (06:43 to 07:01 UTC). The checkout stood beside the locked limits and
 bench, so both runs compared them. The views' manifest names the database
 and commit ``3048eee12811``.
 
-1.1 Verdicts
+2.1 Verdicts
 ~~~~~~~~~~~~
 
 The verdicts of the runs are listed below.
@@ -50,7 +136,7 @@ timing models are identical to the main build's, and every figure of the
 release run equals those of sign-off run 11 (run record *Sign-off runs of
 the crsic block*, section 11).
 
-1.2 Figures
+2.2 Figures
 ~~~~~~~~~~~
 
 The main figures of the release run are listed below. The per-corner tables
@@ -75,10 +161,10 @@ Latency, throughput                        1,898 cycles, 1,896 cycles a symbol
 =========================================  ==================================
 
 Sign-off's power includes 27.83 mW of the SRAM model at each corner, which
-is an estimate. The hand-off views are those of section 2.3, written from
+is an estimate. The hand-off views are those of section 3.3, written from
 this block.
 
-1.3 What stays open
+2.3 What stays open
 ~~~~~~~~~~~~~~~~~~~
 
 Nothing is pending at sign-off. Hold at FF has 6.2 ps of margin inside the
@@ -91,7 +177,7 @@ were swapped to RVT by the recovery stage (run record *Leakage recovery of
 the crsic block*, section 2). The SRAM has only a typical model.
 
 
-2. Release 1.1
+3. Release 1.1
 --------------
 
 Release 1.1 is commit 06132d0. It differs from release 1.0 only in the
@@ -106,7 +192,7 @@ hand-off views, the sign-off command and the project checks, and then by
 The views' manifest names the database and commit
 ``v1.0-4-g06132d02a448``.
 
-2.1 Verdicts
+3.1 Verdicts
 ~~~~~~~~~~~~
 
 The verdicts of the two runs are listed below.
@@ -131,7 +217,7 @@ runs/signoff.csv that the make wrote equals the one of sign-off run 10. The ECO'
 the main build, and every figure of the release run equals those of
 sign-off run 10 (run record *Sign-off runs of the crsic block*, section 10).
 
-2.2 Figures
+3.2 Figures
 ~~~~~~~~~~~
 
 The main figures of the release run are listed below. The per-corner tables
@@ -152,7 +238,7 @@ DRC, LVS                                   0 violations, 7 of 7
 Latency, throughput                        1,898 cycles, 1,896 cycles a symbol
 =========================================  ==================================
 
-2.3 Deliverables
+3.3 Deliverables
 ~~~~~~~~~~~~~~~~
 
 Each hand-off view is written by `make views` into build/views from the
@@ -173,7 +259,7 @@ Constraints                 crsic_func_SS.sdc and so on,     flow/views/sdc.tcl
 Integration notes           doc/integration.rst              \-
 ==========================  ===============================  =========================
 
-2.4 What stays open
+3.4 What stays open
 ~~~~~~~~~~~~~~~~~~~
 
 Nothing is pending at sign-off. Hold at FF has 6.9 ps of margin inside the
@@ -182,7 +268,7 @@ time the block flat with its netlist and SPEF. Power and IR drop at SS and
 FF rest on the project's own check, and the SRAM has only a typical model.
 
 
-3. Release 1.0
+4. Release 1.0
 --------------
 
 Release 1.0 is commit 737dddb, with hold at FF of +0.7 ps. It was built and

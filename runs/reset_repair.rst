@@ -201,3 +201,17 @@ the checkout did not stand beside the locked files; the release run of
 f6aa0ba compared them (3 of 3). Hold at FF is 5.6 ps, under the 6 ps
 floor for flat timing at a top. The ECO stage still reads its SDC before
 the parasitics.
+
+
+7. Release 1.3
+--------------
+
+Commit ff4a10e, which has the flow of commit d2a296e, was built from a
+clean clone beside the locked limits with an empty build folder by `make
+signoff THREADS=12 SIGNOFF_FLAGS=--record` and judged again by `signoff run
+--release`. Both gave SIGNOFF PASS (28 and 29 checks passed, lock among
+them), with the timing, size and power figures of section 5, and sign-off's
+power and ir checks at SS and FF passed (43.44 and 52.71 mW; VDD 0.82 and
+0.86%, VSS 0.53 and 0.55%). That is release 1.3 (run record *Releases of the
+crsic block*, section 1), and it closes the open items of section 6 but the
+hold margin at FF and the ECO stage's read order.
