@@ -319,11 +319,10 @@ The views carry the following limits.
   against 41.3 ps of hold slack on the netlist under the block's SDC (sign-off
   run 10). The netlist with its SPEF and SDC is the reference for
   hold at the block's outputs.
-* Hold inside the block has at least 6.2 ps of slack at FF (sign-off run
-  11). A top that times a block flat can read hold inside it 4 to 6 ps
-  worse than the block alone, through the clock slew and the parasitics at
-  its pins. The margin covers that, and the top should still time the block
-  flat with its netlist and SPEF.
+* Hold inside the block has at least 5.6 ps of slack at FF in both modes
+  (section 12). A top that times the block flat can read hold inside it 4 to
+  6 ps worse than the block alone, through the clock slew and the parasitics
+  at its pins, so the top must time the block flat with its netlist and SPEF.
 * Setup and hold at the inputs are single values for an ideal edge at the
   pin, and do not follow the slew that the top delivers.
 * The kit's clock-gate models carry a ``when`` condition on the clock arc, so

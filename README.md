@@ -98,8 +98,6 @@ Open:
   did, so its port budgets count from a register chosen without wires. On
   this block its result read +5.2 ps at SS in either order, and it was left
   as it is.
-- On the RTL of release 1.2, reset_edge fails on the lost APPLY but cannot
-  see the lost ``s_axis`` beat, which no port shows.
 - The clock network keeps its LVT and SLVT cells, the recovery stage swaps
   CTS dummy loads (CKINVDC) to RVT because its clock trace misses that cell
   name, and the eight SRAM clock pins reach 63.3 ps of slew at SS, where the
